@@ -1,4 +1,10 @@
-set core_period 869.5
+# core_clk period in ps: 869.5 (1.15 GHz) for the base revision; the timing ECO revision sets
+# CORE_PERIOD_PS to 833.3 (1.2 GHz), and lite_clk follows at twice the period
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 869.5
+}
 set phy_period 1562.5
 
 source constraints/core_clk.sdc

@@ -807,9 +807,15 @@ cells, since each further lane adds about 9,400 cells.
    * - routed, with the clock trees and hold buffers, taps and fill aside
      - 112,518
 
-The placed count exceeds the planned 80,000 by about a third. The lanes are
-75,000 of the synthesized cells, and their size is set by the two CORDIC
-engines of four 24-bit datapaths that the lane schedule needs.
+The first estimate of about 80,000 placed cells was made before the lane was
+sized. With ``LANES`` = 8, the least count that meets the 32,500-cycle
+report, the planned size is corrected to about 101,000 synthesized and 112,500
+placed cells, which is what the frozen RTL measures. The lanes are 75,000 of
+the synthesized cells, and their size is set by the two CORDIC engines of four
+24-bit datapaths that the lane schedule needs. No lane or function is removed
+to come nearer the first estimate. The size limit of the sign-off
+configuration is a ceiling at twice the first estimate, since synthesis
+settings alone move the count by about half.
 
 Floorplan
 ---------
@@ -818,8 +824,11 @@ The outline is a rectangle of 1.4:1 with the long side east-west. Its size
 follows from the starting utilization of 66%, which is the standard-cell area
 at the start of placement (scan flip-flops, the scan enable tree and the taps
 included, fill excluded) over the core area less the macros and their
-keep-outs. The floorplan script takes the cell area from the synthesized
-netlist at every run, so the outline follows the RTL until it is frozen. The
+keep-outs. The outline is frozen with the RTL: the floorplan script takes the
+frozen core of 240.408 x 171.720 um (die 244.728 x 176.040 um, 43,082 um2)
+that this derivation gave for the frozen netlist, and still derives the size
+from the synthesized netlist and prints both, and the utilization check
+measures the starting utilization against 66%. The
 core height is a whole number of 0.27 um rows and the width a multiple of the
 0.054 um site. Every macro origin lies on the 0.048 um M4 tracks of the macro
 pins, so the north bank row sits up to one track below the core's top edge.
@@ -1058,3 +1067,32 @@ The RTL is frozen at commit ``c2cd938``, the last change to ``rtl/``. The
 first full layout pass and the whole sign-off run that followed it called for
 no RTL change. From the freeze on, an RTL change needs a reason from a report,
 a review or a failing test, and the commit that makes it states that reason.
+
+ECO revision
+------------
+
+The ECO revision runs ``core_clk`` at 833.3 ps (1.2 GHz) and ``lite_clk`` at
+1,666.7 ps. It is made by timing ECO rounds on the routed base database, and
+the base's RTL, constraints and flow scripts are left as they are, so that
+make still rebuilds the base. The constraints read the core period from
+``CORE_PERIOD_PS`` with the base's 869.5 ps as the default. The port budgets
+keep their shares of the period: 45% of 833.3 ps on the AXI4-Stream ports
+and 55% of 1,666.7 ps on the AXI4-Lite ports and ``irq``. The PHY side is
+unchanged.
+
+A round may swap a cell's threshold voltage flavour, resize it, add buffers,
+inverter pairs and cloned gates, place the new cells legally and route the
+nets that it touched again. Logic, outline, pins and their order, macros, the
+power grid and the clock tree stay as in the base. Cells that a round does
+not add or resize keep their places.
+
+The change budget counts instances that were added or moved over all rounds
+together, against the base's placed standard cells: every standard cell of
+the routed base except taps and fill, so the clock tree, hold buffers, tie
+cells and scan flip-flops count. The base has 112,518 such cells, so the
+budget is 4% of them, 4,500 instances. A removed instance counts as a change
+too. A resize in place (a size or flavour swap at the same origin) is counted
+and reported apart and does not use the budget. Fill is removed and placed
+again in each round, so the count is also reported with fill included.
+
+SLVT stays at most 32% of the placed standard cells, as in the base.

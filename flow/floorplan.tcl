@@ -56,10 +56,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set taps [expr {$core_height / 0.27 * (2 + $core_width / (4.0 * $tap_distance))}]
     set core_area [expr {($cell_area + $taps * $tap_area) / $utilization_target + $macro_area + $keepout_area}]
 }
-set core_height [expr {0.27 * round(sqrt($core_area / $aspect_ratio) / 0.27)}]
-set core_width [expr {0.054 * round($core_area / $core_height / 0.054)}]
-puts [format "core %.3f x %.3f um for %.0f um2 of cells, %.0f um2 of macros and %.0f um2 of keep-outs" \
-    $core_width $core_height $cell_area $macro_area $keepout_area]
+set derived_height [expr {0.27 * round(sqrt($core_area / $aspect_ratio) / 0.27)}]
+set derived_width [expr {0.054 * round($core_area / $derived_height / 0.054)}]
+puts [format "derived core %.3f x %.3f um for %.0f um2 of cells, %.0f um2 of macros and %.0f um2 of keep-outs" \
+    $derived_width $derived_height $cell_area $macro_area $keepout_area]
+# the outline is frozen with the RTL: the core takes the frozen size, and the derivation above is only reported
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+puts [format "frozen core %.3f x %.3f um (derived minus frozen: %+.3f x %+.3f um)" \
+    $core_width $core_height [expr {$derived_width - $core_width}] [expr {$derived_height - $core_height}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

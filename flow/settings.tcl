@@ -21,6 +21,10 @@ set site asap7sc7p5t
 set aspect_ratio 1.4
 set utilization_target 0.66
 set core_margin 2.16
+# core outline frozen with the RTL (Cahir-CSIR specification, sections Floorplan and Sizing): the size that
+# the starting utilization target gives for the frozen netlist
+set frozen_core_width 240.408
+set frozen_core_height 171.720
 set regfile_channel 7.0
 set ram_channel 5.0
 set macro_edge_keepout 1.08

@@ -83,3 +83,9 @@ max = 32500
 [[goal]]
 figure = "bench_tone_cycles"
 max = 256
+
+# outline frozen at rtl freeze: 66% starting utilization of the frozen netlist gives a
+# 240.408 x 171.720 um core, 244.728 x 176.040 um die
+[[goal]]
+figure = "die_area_um2"
+max = 43100
