@@ -127,6 +127,7 @@ clean:
 
 FORCE:
 
+include eco/eco.mk
 include tests.mk
 include checks.mk
 include views.mk

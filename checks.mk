@@ -138,11 +138,155 @@ check-equivalence-fault: $(LAST_NETLIST) $(BUILD)/synth.v
 	@$(call expect_failure,$(call equivalence,$(CHECK_DIR)/equivalence-fault/inverted.v,$(CHECK_DIR)/equivalence-fault),\
 		$(CHECK_DIR)/equivalence-fault.txt,'^FAIL .* exit 1 ')
 
-# the whole sign-off, then the hand-off views and the project's own checks; a failure of any of them fails
+# ECO revision: its database against the frozen base, and the base's checks on its files
+ECO ?= $(BUILD)/eco
+ECO_PERIOD ?= 833.3
+ECO_CHECK_DIR := $(CHECK_DIR)/eco
+ECO_CHANGE_BUDGET := 0.04
+ECO_SLVT_TARGET := 0.32
+EQUIV_CLOCKS := core_clk phy_clk
+
+.PHONY: checks-eco checks-eco-faults check-eco-count check-eco-count-fault check-eco-equivalence check-eco-equivalence-fault \
+	check-eco-grid check-eco-grid-fault check-eco-scan check-eco-scan-fault check-eco-reset check-eco-reset-fault \
+	check-eco-area check-eco-area-fault check-eco-clocks check-eco-clocks-fault
+
+checks-eco: check-eco-count check-eco-equivalence check-eco-grid check-eco-scan check-eco-reset check-eco-area check-eco-clocks
+
+checks-eco-faults: check-eco-count-fault check-eco-equivalence-fault check-eco-grid-fault check-eco-scan-fault \
+	check-eco-reset-fault check-eco-area-fault check-eco-clocks-fault
+
+# files that an ECO check needs, tested rather than made so that the check never rebuilds the base
+need_files = for file in $(1); do test -f $$file || { echo "FAIL no $$file"; exit 1; }; done
+
+# instances added, removed, moved and resized against the base
+ECO_COUNT = python3 checks/eco_count.py --settings flow/settings.tcl --base $(BUILD)/final.def --budget $(ECO_CHANGE_BUDGET)
+
+check-eco-count:
+	@$(call need_files,$(BUILD)/final.def $(ECO)/final.def)
+	@$(call keep_result,$(ECO_COUNT) --eco $(ECO)/final.def --changes $(ECO_CHECK_DIR)/changes.txt,$(ECO_CHECK_DIR)/count.txt)
+
+# one standard cell in twenty moved by a site
+check-eco-count-fault:
+	@$(call need_files,$(BUILD)/final.def $(ECO)/final.def)
+	mkdir -p $(ECO_CHECK_DIR)/count-fault
+	python3 checks/eco_count.py --move-cells 0.05 $(ECO)/final.def $(ECO_CHECK_DIR)/count-fault/moved.def
+	@$(call expect_failure,$(ECO_COUNT) --eco $(ECO_CHECK_DIR)/count-fault/moved.def,\
+		$(ECO_CHECK_DIR)/count-fault/result.txt,'^FAIL change budget')
+
+# the ECO netlist against the frozen netlist
+eco_equivalence = python3 checks/eco_equivalence.py --golden $(BUILD)/final.v --netlist $(1) --work $(2) \
+	--prove "$(call eco_equiv_command,in/golden.v,in/netlist.v,$(EQUIV_CLOCKS))"
+
+check-eco-equivalence:
+	@$(call need_files,$(BUILD)/final.v $(ECO)/final.v)
+	@mkdir -p $(ECO_CHECK_DIR)/equivalence
+	@$(call keep_result,$(call eco_equivalence,$(ECO)/final.v,$(ECO_CHECK_DIR)/equivalence),$(ECO_CHECK_DIR)/equivalence.txt)
+
+# the buffer before m_axis_tvalid turned into an inverter, and the first AND2x2 into an OR2x2
+check-eco-equivalence-fault:
+	@$(call need_files,$(BUILD)/final.v $(ECO)/final.v)
+	mkdir -p $(ECO_CHECK_DIR)/equivalence-fault/inverted $(ECO_CHECK_DIR)/equivalence-fault/swapped
+	python3 checks/netlist_fault.py --invert-output m_axis_tvalid $(ECO)/final.v $(ECO_CHECK_DIR)/equivalence-fault/inverted.v
+	@$(call expect_failure,$(call eco_equivalence,$(ECO_CHECK_DIR)/equivalence-fault/inverted.v,$(ECO_CHECK_DIR)/equivalence-fault/inverted),\
+		$(ECO_CHECK_DIR)/equivalence-fault/inverted.txt,'^FAIL .* exit 1 ')
+	python3 checks/netlist_fault.py --swap-gate AND2x2 OR2x2 $(ECO)/final.v $(ECO_CHECK_DIR)/equivalence-fault/swapped.v
+	@$(call expect_failure,$(call eco_equivalence,$(ECO_CHECK_DIR)/equivalence-fault/swapped.v,$(ECO_CHECK_DIR)/equivalence-fault/swapped),\
+		$(ECO_CHECK_DIR)/equivalence-fault/swapped.txt,'^FAIL .* exit 1 ')
+
+# special nets: every wire, via and shape of the power grid
+ECO_GRID = python3 checks/eco_grid.py --base $(BUILD)/final.def
+
+check-eco-grid:
+	@$(call need_files,$(BUILD)/final.def $(ECO)/final.def)
+	@$(call keep_result,$(ECO_GRID) --eco $(ECO)/final.def,$(ECO_CHECK_DIR)/grid.txt)
+
+# one M8 strap moved by 1 um
+check-eco-grid-fault:
+	@$(call need_files,$(BUILD)/final.def $(ECO)/final.def)
+	mkdir -p $(ECO_CHECK_DIR)/grid-fault
+	python3 checks/eco_grid.py --move-strap M8 $(ECO)/final.def $(ECO_CHECK_DIR)/grid-fault/strap.def
+	@$(call expect_failure,$(ECO_GRID) --eco $(ECO_CHECK_DIR)/grid-fault/strap.def,\
+		$(ECO_CHECK_DIR)/grid-fault/result.txt,'^FAIL .*: every wire')
+
+# scan shift through every chain of the base's list
+check-eco-scan:
+	@$(call need_files,$(ECO)/final.v $(SCAN_CHAINS))
+	@$(call keep_result,$(call scan_shift,$(ECO)/final.v,$(ECO_CHECK_DIR)/scan),$(ECO_CHECK_DIR)/scan.txt)
+
+check-eco-scan-fault:
+	@$(call need_files,$(ECO)/final.v $(SCAN_CHAINS))
+	mkdir -p $(ECO_CHECK_DIR)/scan-fault
+	python3 checks/scan_shift.py --chains $(SCAN_CHAINS) --cut-chain 5 $(ECO)/final.v $(ECO_CHECK_DIR)/scan-fault/cut.v
+	@$(call expect_failure,$(call scan_shift,$(ECO_CHECK_DIR)/scan-fault/cut.v,$(ECO_CHECK_DIR)/scan-fault/run),\
+		$(ECO_CHECK_DIR)/scan-fault/result.txt,'^FAIL chain 5 ')
+
+# control outputs known after reset, from X
+check-eco-reset:
+	@$(call need_files,$(ECO)/final.v)
+	@$(call keep_result,$(call NETLIST_RESET_CHECK,$(ECO)/final.v,$(ECO_CHECK_DIR)/reset),$(ECO_CHECK_DIR)/reset.txt)
+
+# the buffer before s_axil_bvalid cut from its driver, so that the output stays unknown
+check-eco-reset-fault:
+	@$(call need_files,$(ECO)/final.v)
+	mkdir -p $(ECO_CHECK_DIR)/reset-fault
+	python3 checks/netlist_fault.py --float-output s_axil_bvalid $(ECO)/final.v $(ECO_CHECK_DIR)/reset-fault/floating.v
+	@$(call expect_failure,$(call NETLIST_RESET_CHECK,$(ECO_CHECK_DIR)/reset-fault/floating.v,$(ECO_CHECK_DIR)/reset-fault/run),\
+		$(ECO_CHECK_DIR)/reset-fault/result.txt,'^FAIL s_axil_bvalid')
+
+# threshold voltage mix against the requirement ceiling, which is the ECO revision's own target
+ECO_AREA_CHECK := python3 checks/area.py --settings flow/settings.tcl --start $(BUILD)/scan.def \
+	--slvt-target $(ECO_SLVT_TARGET) --slvt-ceiling $(SLVT_CEILING)
+
+check-eco-area:
+	@$(call need_files,$(BUILD)/scan.def $(ECO)/final.def)
+	@$(call keep_result,$(ECO_AREA_CHECK) --placed $(ECO)/final.def,$(ECO_CHECK_DIR)/area.txt)
+
+check-eco-area-fault:
+	@$(call need_files,$(BUILD)/scan.def $(ECO)/final.def)
+	mkdir -p $(ECO_CHECK_DIR)/area-fault
+	python3 checks/area.py --swap-to-slvt 0.5 $(ECO)/final.def $(ECO_CHECK_DIR)/area-fault/slvt.def
+	@$(call expect_failure,$(ECO_AREA_CHECK) --placed $(ECO_CHECK_DIR)/area-fault/slvt.def,\
+		$(ECO_CHECK_DIR)/area-fault/slvt.txt,'^FAIL SLVT share within the requirement ceiling')
+
+# clock trees of the ECO database at the ECO period, in every mode at both corners
+eco_clock_check = CORE_PERIOD_PS=$(ECO_PERIOD) $(call clock_check,$(1),$(2),$(3),$(4))
+
+check-eco-clocks:
+	@$(call need_files,$(ECO)/final.odb)
+	@mkdir -p $(ECO_CHECK_DIR)/clocks
+	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+		$(call eco_clock_check,$(ECO)/final.odb,$$corner,constraints/$$mode.sdc,$(ECO_CHECK_DIR)/clocks/$$mode-$$corner.txt) \
+			> $(ECO_CHECK_DIR)/clocks/$$mode-$$corner.log 2>&1 || status=1; \
+		cat $(ECO_CHECK_DIR)/clocks/$$mode-$$corner.txt || status=1; \
+	done; done; exit $$status
+
+# functional constraints with a clock-path slew limit that the tree misses
+check-eco-clocks-fault:
+	@$(call need_files,$(ECO)/final.odb)
+	mkdir -p $(ECO_CHECK_DIR)/clocks-fault
+	(cat constraints/func.sdc; echo; echo 'set_max_transition 60 -clock_path [all_clocks]') > $(ECO_CHECK_DIR)/clocks-fault/func.sdc
+	@$(call expect_failure,$(call eco_clock_check,$(ECO)/final.odb,slow,$(ECO_CHECK_DIR)/clocks-fault/func.sdc,$(ECO_CHECK_DIR)/clocks-fault/slew.txt),\
+		$(ECO_CHECK_DIR)/clocks-fault/slew.log,'^FAIL core_clk: clock-path slew')
+
+# both revisions: the whole sign-off of each, one after the other, and beside them the hand-off views and the
+# project's own checks with their fault runs; a failure of any of them fails
 SIGNOFF_JOBS := 4
+SIGNOFF_FLAGS :=
+OWN_CHECKS := views check-views views-eco check-views-eco checks checks-faults checks-eco checks-eco-faults
 
-.PHONY: signoff
+.PHONY: signoff release
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.png
-	@status=0; signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff || status=1; \
-	$(MAKE) views check-views checks checks-faults || status=1; exit $$status
+signoff: $(BUILD)/final.gds $(BUILD)/final.png $(ECO)/final.gds $(ECO)/final.png
+	@status=0; \
+	$(MAKE) -k $(OWN_CHECKS) > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO)/signoff || status=1; \
+	wait $$own || status=1; \
+	cat $(BUILD)/logs/own_checks.log; \
+	if [ $$status -eq 0 ]; then echo "make signoff: both revisions and the own checks pass"; \
+	else echo "make signoff: a sign-off run or an own check failed"; fi; \
+	exit $$status
+
+# the same with the release bars on both sign-off runs
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release

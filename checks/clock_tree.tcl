@@ -69,6 +69,7 @@ if {$routed} {
     set parasitics "estimated from placement"
 }
 say "$mode mode, $corner corner ($code libraries), parasitics $parasitics, late arrivals with the constraints' derates"
+say "periods: [join [lmap clock [all_clocks] {format "%s %.1f ps" [get_name $clock] [get_property $clock period]}] {, }]"
 
 # the tree behind a sink: buffers and inverters up to the clock source, through clock gates and the divider's mux
 set tree_kinds {^(BUF|INV)}
