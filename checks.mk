@@ -272,7 +272,7 @@ check-eco-clocks-fault:
 # project's own checks with their fault runs; a failure of any of them fails
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS :=
-OWN_CHECKS := views check-views views-eco check-views-eco checks checks-faults checks-eco checks-eco-faults
+OWN_CHECKS := views check-views check-views-fault views-eco check-views-eco checks checks-faults checks-eco checks-eco-faults
 
 .PHONY: signoff release
 

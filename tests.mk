@@ -29,7 +29,7 @@ unit-dispatch: $(UNIT)/dispatch.f
 unit: unit-lane unit-dispatch
 
 # error study, and the same study on the conjugate of V, which must fail
-error-study:
+error-study: | $(UNIT)
 	python3 model/error_study.py
 	! python3 model/error_study.py --conjugate-bug > $(UNIT)/conjugate.log 2>&1
 
@@ -38,12 +38,26 @@ error-study:
 # and timing checks of sign-off on the routed design; a miss that signoff/pending doesn't list fails
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_LAYOUT := structure,macros,grid,placement,routing,parasitics,corners,slack,sdc,constrained,exceptions
+CI_TARGETS := ci-function unit error-study gds picture final early check-floorplan check-floorplan-fault \
+	check-equivalence ci-layout
+
+# The function checks and unit benches run beside the flow, the early checks start once the design is
+# placed, and the layout checks and the equivalence proof once it is routed. The flow takes 8 threads,
+# the function checks 4 and the proof 2, which keeps CI near 15 threads at any time.
+CI_FUNCTION_JOBS := 4
+CI_LAYOUT_JOBS := 8
+CI_CHECK_THREADS := 2
+
+.PHONY: ci ci-targets ci-function ci-layout
 
 ci:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_FUNCTION) --out $(BUILD)/signoff_function
-	$(MAKE) unit error-study
-	$(MAKE) gds picture final
-	$(MAKE) early
-	$(MAKE) check-floorplan check-floorplan-fault
-	$(MAKE) check-equivalence
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_LAYOUT) --out $(BUILD)/signoff_layout
+	$(MAKE) --jobs=$(words $(CI_TARGETS)) --keep-going --output-sync=target --no-print-directory CHECK_THREADS=$(CI_CHECK_THREADS) ci-targets
+
+ci-targets: $(CI_TARGETS)
+
+ci-function:
+	signoff run signoff/$(TOP).toml -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION) --out $(BUILD)/signoff_function
+
+# the layout checks read the routed DEF and the synthesized netlist, not the GDS
+ci-layout: $(BUILD)/final.def $(BUILD)/synth.v
+	signoff run signoff/$(TOP).toml -j $(CI_LAYOUT_JOBS) --only $(CI_LAYOUT) --out $(BUILD)/signoff_layout

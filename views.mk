@@ -5,34 +5,64 @@ VIEW_THREADS := 4
 
 include tools/views.mk
 
-VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
-VIEW_INPUTS := $(BUILD)/final.odb flow/views.tcl flow/settings.tcl
+# The base revision runs on the default core period of the constraints, so an exported CORE_PERIOD_PS
+# must not reach its views. The ECO revision's timing steps run at its own period.
+BASE_VIEW_ENV := env -u CORE_PERIOD_PS
+ECO_VIEW_ENV := env CORE_PERIOD_PS=$(ECO_PERIOD)
 
-.PHONY: views check-views
+# read back one view set: environment, database folder, log
+check_view_set = $(1) BUILD_DIR=$(2) CORNERS="$(VIEW_CORNERS)" MODES="$(VIEW_MODES)" \
+	$(call views_pnr_command,flow/check_views.tcl) > $(3) 2>&1; status=$$?; grep -E '^(PASS|FAIL) ' $(3); \
+	test $$status -eq 0 && tail -1 $(3) | grep -qx 'PASS views, 0 failed'
 
-views: $(VIEW_FILES)
+# views of one routed database: target, database folder, environment
+define view_set
+$(1)_files := $(2)/views/$(TOP).gds $(2)/views/$(TOP).lef $(2)/views/$(TOP).v \
+	$(foreach corner,$(VIEW_CORNERS),$(2)/views/$(TOP)_$(corner).lib $(2)/views/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(2)/views/$(TOP)_$(mode).sdc)
+$(1)_inputs := $(2)/final.odb flow/views.tcl flow/settings.tcl
 
-$(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
-	mkdir -p $(@D)
-	ln -f $< $@
+.PHONY: $(1) check-$(1)
 
-$(VIEWS)/$(TOP).v: $(BUILD)/final.v
-	mkdir -p $(@D)
-	cp $< $@
+$(1): $$($(1)_files)
 
-$(VIEWS)/$(TOP).lef: $(VIEW_INPUTS) | $(BUILD)/logs
-	$(call run_stage,views_abstract,VIEW=abstract $(call views_pnr_command,flow/views.tcl))
+$(2)/views/$(TOP).gds: $(2)/final.gds
+	mkdir -p $$(@D)
+	ln -f $$< $$@
+
+$(2)/views/$(TOP).v: $(2)/final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(2)/views/$(TOP).lef: $$($(1)_inputs) | $(BUILD)/logs
+	$$(call run_stage,$(1)_abstract,$(3) BUILD_DIR=$(2) VIEW=abstract $$(call views_pnr_command,flow/views.tcl))
 
 # timing model, parasitics and clock arrivals of one corner
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef $(VIEWS)/clock_latency_%.rpt: $(VIEW_INPUTS) $(CONSTRAINTS) | $(BUILD)/logs
-	$(call run_stage,views_$*,VIEW=timing CORNER=$* $(call views_pnr_command,flow/views.tcl))
+$(2)/views/$(TOP)_%.lib $(2)/views/$(TOP)_%.spef $(2)/views/clock_latency_%.rpt: $$($(1)_inputs) $(CONSTRAINTS) | $(BUILD)/logs
+	$$(call run_stage,$(1)_$$*,$(3) BUILD_DIR=$(2) VIEW=timing CORNER=$$* $$(call views_pnr_command,flow/views.tcl))
 
-$(VIEWS)/$(TOP)_%.sdc: $(VIEW_INPUTS) $(CONSTRAINTS) | $(BUILD)/logs
-	$(call run_stage,views_$*,VIEW=constraints MODE=$* $(call views_pnr_command,flow/views.tcl))
+$(2)/views/$(TOP)_%.sdc: $$($(1)_inputs) $(CONSTRAINTS) | $(BUILD)/logs
+	$$(call run_stage,$(1)_$$*,$(3) BUILD_DIR=$(2) VIEW=constraints MODE=$$* $$(call views_pnr_command,flow/views.tcl))
 
-# read back: abstract size and pins, model arcs by corner, parasitics on the netlist
-check-views: views
-	BUILD_DIR=$(BUILD) CORNERS="$(VIEW_CORNERS)" openroad -exit -no_splash -threads $(VIEW_THREADS) flow/check_views.tcl \
-		> $(BUILD)/logs/check_views.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/logs/check_views.log; exit $$status
+check-$(1): $(1) | $(BUILD)/logs
+	@$$(call check_view_set,$(3),$(2),$(BUILD)/logs/check_$(1).log)
+endef
+
+$(eval $(call view_set,views,$(BUILD),$(BASE_VIEW_ENV)))
+$(eval $(call view_set,views-eco,$(ECO),$(ECO_VIEW_ENV)))
+
+# the read-back must fail on a view set whose typical Liberty is cut in half
+VIEWS_FAULT := $(BUILD)/views-fault
+
+.PHONY: check-views-fault
+
+check-views-fault: views | $(BUILD)/logs
+	rm -rf $(VIEWS_FAULT)
+	mkdir -p $(VIEWS_FAULT)/views
+	ln -s $(abspath $(BUILD)/final.def) $(VIEWS_FAULT)/final.def
+	for file in $(abspath $(views_files)); do ln -s $$file $(VIEWS_FAULT)/views/; done
+	rm $(VIEWS_FAULT)/views/$(TOP)_typical.lib
+	head -c $$(( $$(stat -c %s $(VIEWS)/$(TOP)_typical.lib) / 2 )) $(VIEWS)/$(TOP)_typical.lib > $(VIEWS_FAULT)/views/$(TOP)_typical.lib
+	@if ( $(call check_view_set,$(BASE_VIEW_ENV),$(VIEWS_FAULT),$(VIEWS_FAULT)/check_views.log) ); then \
+		echo "the read-back passed a truncated Liberty"; exit 1; fi
+	@grep -q '^FAIL typical model read' $(VIEWS_FAULT)/check_views.log

@@ -1,7 +1,9 @@
 source flow/settings.tcl
 
-set views_dir $::env(BUILD_DIR)/views
+set build_dir $::env(BUILD_DIR)
+set views_dir $build_dir/views
 set corners $::env(CORNERS)
+set modes $::env(MODES)
 set failed 0
 
 proc verdict {passed text} {
@@ -12,7 +14,43 @@ proc verdict {passed text} {
     puts "[expr {$passed ? {PASS} : {FAIL}}] $text"
 }
 
-# final netlist and its parasitics, at the slow corner
+proc failure {status message} {
+    return [expr {$status ? ": [string range $message 0 200]" : ""}]
+}
+
+proc finish {} {
+    global failed
+    puts "[expr {$failed ? {FAIL} : {PASS}}] views, $failed failed"
+    exit [expr {$failed ? 1 : 0}]
+}
+
+# every view present
+set files [list $design.gds $design.lef $design.v]
+foreach corner $corners {
+    lappend files ${design}_$corner.lib ${design}_$corner.spef
+}
+foreach mode $modes {
+    lappend files ${design}_$mode.sdc
+}
+foreach file $files {
+    set path $views_dir/$file
+    verdict [expr {[file isfile $path] && [file size $path] > 0}] "$file present"
+}
+
+# a complete stream ends with the ENDLIB record, after which only zero padding may follow
+set gds_file $views_dir/$design.gds
+set gds_complete 0
+if {[file isfile $gds_file] && [file size $gds_file] > 4} {
+    set stream [open $gds_file rb]
+    set head [read $stream 4]
+    seek $stream [expr {-min(2048, [file size $gds_file])}] end
+    set tail [string trimright [read $stream] \x00]
+    close $stream
+    set gds_complete [expr {$head eq "\x00\x06\x00\x02" && [string range $tail end-2 end] eq "\x00\x04\x04"}]
+}
+verdict $gds_complete "$design.gds is a complete stream"
+
+# final netlist on the kit's slow libraries
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
@@ -25,68 +63,91 @@ foreach vt $slow_vts {
 foreach lib $macro_libs {
     read_liberty $lib
 }
-read_verilog $views_dir/$design.v
-link_design $design
+set status [catch {
+    read_verilog $views_dir/$design.v
+    link_design $design
+} message]
+verdict [expr {$status == 0}] "netlist read and linked[failure $status $message]"
+if {$status} {
+    finish
+}
 set ports [lsort [lmap port [get_ports *] {get_full_name $port}]]
 puts "netlist ports [llength $ports]"
 
-# drivers of nets without a load have no wire and so no parasitics
+# parasitics of each corner on the netlist; an output pin without a net, or whose net has no load, has no parasitics
 foreach corner $corners {
-    set status [catch {read_spef $views_dir/${design}_$corner.spef}]
-    verdict [expr {$status == 0}] "$corner parasitics read"
-    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set status [catch {read_spef $views_dir/${design}_$corner.spef} message]
+    verdict [expr {$status == 0}] "$corner parasitics read[failure $status $message]"
     set missing {}
-    foreach line [split $annotation \n] {
-        if {![regexp {^\s+(\S+)$} $line -> name]} {
-            continue
-        }
-        set net [get_nets -of_objects [get_pins $name]]
-        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] || [llength [get_ports -quiet -of_objects $net]]} {
-            lappend missing $name
+    if {!$status} {
+        with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+        foreach line [split $annotation \n] {
+            if {![regexp {^\s+(\S+)$} $line -> name]} {
+                continue
+            }
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                lappend missing $name
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || $net eq "NULL"} {
+                continue
+            }
+            if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] || [llength [get_ports -quiet -of_objects $net]]} {
+                lappend missing $name
+            }
         }
     }
     verdict [expr {$status == 0 && ![llength $missing]}] "$corner parasitics on every loaded net, [llength $missing] missing [lrange $missing 0 4]"
 }
 
 # abstract against the die of the final layout
-set stream [open $::env(BUILD_DIR)/final.def]
+set die {}
+set stream [open $build_dir/final.def]
 while {[gets $stream line] >= 0} {
-    if {[regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} {
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+        set die [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
         break
     }
 }
 close $stream
-read_lef $views_dir/$design.lef
+verdict [expr {[llength $die] == 2}] "die of the final layout found"
+
+set status [catch {read_lef $views_dir/$design.lef} message]
+verdict [expr {$status == 0}] "abstract read[failure $status $message]"
 set master [[ord::get_db] findMaster $design]
 verdict [expr {$master ne "NULL"}] "abstract holds $design"
-verdict [expr {[$master getWidth] == $x1 - $x0 && [$master getHeight] == $y1 - $y0}] \
-    "abstract size [ord::dbu_to_microns [$master getWidth]] x [ord::dbu_to_microns [$master getHeight]] um equals the die"
+if {$master ne "NULL"} {
+    verdict [expr {[list [$master getWidth] [$master getHeight]] eq $die}] \
+        "abstract size [ord::dbu_to_microns [$master getWidth]] x [ord::dbu_to_microns [$master getHeight]] um equals the die"
 
-set signal_pins {}
-set supply_layers {}
-foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                dict set supply_layers [$mterm getName] [[$box getTechLayer] getName] 1
+    set signal_pins {}
+    set supply_layers {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    dict set supply_layers [$mterm getName] [[$box getTechLayer] getName] 1
+                }
             }
+        } else {
+            lappend signal_pins [$mterm getName]
         }
-    } else {
-        lappend signal_pins [$mterm getName]
     }
+    verdict [expr {[lsort $signal_pins] eq $ports}] "abstract has [llength $signal_pins] signal pins, the ports of the netlist"
+    foreach supply {VDD VSS} {
+        set layers [expr {[dict exists $supply_layers $supply] ? [dict keys [dict get $supply_layers $supply]] : {}}]
+        verdict [expr {$layers eq {M9}}] "$supply pin on [join $layers ,]"
+    }
+    set obstructed {}
+    foreach box [$master getObstructions] {
+        dict set obstructed [[$box getTechLayer] getName] 1
+    }
+    verdict [expr {[lsort [dict keys $obstructed]] eq {M1 M2 M3 M4 M5 M6 M7 M8}}] "obstructions on [join [lsort [dict keys $obstructed]] ,]"
 }
-verdict [expr {[lsort $signal_pins] eq $ports}] "abstract has [llength $signal_pins] signal pins, the ports of the netlist"
-foreach supply {VDD VSS} {
-    set layers [expr {[dict exists $supply_layers $supply] ? [dict keys [dict get $supply_layers $supply]] : {}}]
-    verdict [expr {$layers eq {M9}}] "$supply pin on [join $layers ,]"
-}
-set obstructed {}
-foreach box [$master getObstructions] {
-    dict set obstructed [[$box getTechLayer] getName] 1
-}
-verdict [expr {[lsort [dict keys $obstructed]] eq {M1 M2 M3 M4 M5 M6 M7 M8}}] "obstructions on [join [lsort [dict keys $obstructed]] ,]"
 
-# timing models: every corner reads, has the ports, and delays fall from slow to fast
+# timing models: every corner reads, has the ports, and delays fall from one corner to the next
 proc delay_tables {file} {
     set stream [open $file]
     set text [read $stream]
@@ -103,8 +164,11 @@ set tables {}
 foreach corner $corners {
     set lib_file $views_dir/${design}_$corner.lib
     set status [catch {read_liberty $lib_file} message]
-    verdict [expr {$status == 0}] "$corner model read"
-    set cell [get_lib_cells ${design}_$corner/$design]
+    set cell [get_lib_cells -quiet ${design}_$corner/$design]
+    verdict [expr {$status == 0 && [llength $cell] == 1}] "$corner model read[failure $status $message]"
+    if {$status || [llength $cell] != 1} {
+        continue
+    }
     # a bus comes with each of its bits
     set names [lmap pin [get_lib_pins -of_objects $cell] {lindex [split [get_full_name $pin] /] end}]
     set bits [lsearch -all -inline $names {*\[*}]
@@ -119,19 +183,54 @@ foreach corner $corners {
     verdict [expr {$pins eq $ports}] "$corner model has [llength $pins] pins, the ports of the netlist"
     dict set tables $corner [delay_tables $lib_file]
 }
-set slow [dict get $tables slow]
-set typical [dict get $tables typical]
-set fast [dict get $tables fast]
-set ordered 0
-set worst 1e9
-foreach s $slow t $typical f $fast {
-    if {$s > $t && $t > $f} {
-        incr ordered
+foreach slower [lrange $corners 0 end-1] faster [lrange $corners 1 end] {
+    set ordered 0
+    set least {}
+    set slow_means [expr {[dict exists $tables $slower] ? [dict get $tables $slower] : {}}]
+    set fast_means [expr {[dict exists $tables $faster] ? [dict get $tables $faster] : {}}]
+    foreach slow $slow_means fast $fast_means {
+        if {$slow ne "" && $fast ne "" && $slow > $fast} {
+            incr ordered
+        }
+        if {$slow ne "" && $fast ne ""} {
+            set least [expr {$least eq "" ? $slow - $fast : min($least, $slow - $fast)}]
+        }
     }
-    set worst [expr {min($worst, $s - $f)}]
+    verdict [expr {[llength $slow_means] > 0 && [llength $slow_means] == [llength $fast_means] && $ordered == [llength $slow_means]}] \
+        "delay tables $slower > $faster: $ordered of [llength $slow_means], least difference [expr {$least eq "" ? "none" : [format "%.1f ps" $least]}]"
 }
-verdict [expr {[llength $slow] > 0 && [llength $slow] == [llength $fast] && $ordered == [llength $slow]}] \
-    "delay tables slow > typical > fast: $ordered of [llength $slow], least slow - fast [format %.1f $worst] ps"
 
-puts "[expr {$failed ? {FAIL} : {PASS}}] views, $failed failed"
-exit [expr {$failed ? 1 : 0}]
+# The constraints of each mode read back on the netlist, and give the clocks and periods that the
+# project's constraints give in this revision's environment.
+proc clear_clocks {} {
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_generated]} {
+            delete_generated_clock $clock
+        }
+    }
+    if {[llength [all_clocks]]} {
+        delete_clock [all_clocks]
+    }
+}
+
+proc clock_periods {} {
+    set periods {}
+    foreach clock [all_clocks] {
+        lappend periods [get_full_name $clock] [format %.1f [get_property $clock period]]
+    }
+    return [lsort -stride 2 $periods]
+}
+
+set ::clock_tree_built 1
+foreach mode $modes {
+    clear_clocks
+    set status [catch {read_sdc $views_dir/${design}_$mode.sdc} message]
+    set view_clocks [clock_periods]
+    verdict [expr {$status == 0 && [llength $view_clocks]}] "$mode constraints read, clocks $view_clocks[failure $status $message]"
+    clear_clocks
+    catch {read_sdc constraints/$mode.sdc}
+    set source_clocks [clock_periods]
+    verdict [expr {$status == 0 && $view_clocks eq $source_clocks}] "$mode clocks as in the project's constraints, $source_clocks"
+}
+
+finish

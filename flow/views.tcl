@@ -84,6 +84,19 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
+# The override works only while the constraints are read in the global namespace, so the constraints
+# that the model is written from are searched for drivers.
+close [file tempfile model_sdc .sdc]
+write_sdc $model_sdc
+set stream [open $model_sdc]
+set drivers [regexp -all -line {^\s*set_driving_cell} [read $stream]]
+close $stream
+file delete $model_sdc
+if {$drivers} {
+    puts "ERROR: $drivers set_driving_cell lines left in the constraints of the $corner model"
+    exit 1
+}
+
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 
 # mean arrival at the registers, from which the port budgets count

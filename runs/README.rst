@@ -34,30 +34,30 @@ one.
      - +19.0
      - 0
      - +4.0 (FF)
-     - not recorded
+     - not kept
      - 5,270
      - 113,896
-     - not recorded
+     - not kept
    * - ``route-2``
      - ``283f3be`` without the RAM tier gap
      - GDS
      - +26.94
      - 0
      - +0.55 (FF)
-     - not recorded
+     - not kept
      - 8
      - 113,364
-     - not recorded
+     - not kept
    * - ``route-3``
      - ``283f3be``
      - GDS
      - +24.55
      - 0
      - +0.79 (FF)
-     - not recorded
+     - not kept
      - 0
      - 113,625
-     - not recorded
+     - 15,017
    * - ``route-4``
      - ``db7e2b0``
      - GDS
@@ -74,7 +74,7 @@ one.
      - +20.17
      - 0
      - +3.40 (FF)
-     - not recorded
+     - not kept
      - 0
      - 112,980
      - 14,964
@@ -84,7 +84,7 @@ one.
      - +29.9
      - 0
      - +4.0 (FF)
-     - not recorded
+     - not kept
      - 0
      - 112,980
      - 14,886
@@ -110,6 +110,19 @@ one.
      - 14,837
 
 Slacks of the ``full-pass`` rows are sign-off's, the others the flow's own
-after extraction. ``signoff.csv`` holds the figures of the last whole
-sign-off run, written by ``signoff run --record``; the sign-off ``record``
-check compares later runs with it.
+after extraction. The standard-cell area of a flow row counts the taps and
+leaves out fill, while sign-off's cell area in the ``full-pass`` rows leaves
+out the taps as well (77.5 um2 on every layout since ``db7e2b0``).
+
+Overflow is the global router's figure, from the routing log of each run.
+The routing logs of ``route-1``, ``route-2``, ``route-3`` and ``route-5`` were
+overwritten by the next run in the same build folder and were not kept, so
+their overflow is lost. ``full-pass-1`` was run on the layout of ``route-5``,
+so its overflow is lost with it. The areas of ``route-1`` and ``route-2`` are
+lost for the same reason. The area of ``route-3`` was measured afterwards on
+the copy of its final DEF that an interrupted whole sign-off run had kept
+(core 238.896 x 172.800 um, 113,625 cells, which identifies the layout).
+
+``signoff.csv`` holds the figures of the last whole sign-off run, written by
+``signoff run --record``; the sign-off ``record`` check compares later runs
+with it.
