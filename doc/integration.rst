@@ -2,19 +2,59 @@ Cahir-CSIR integration notes
 ============================
 
 ``cahir_csir`` is delivered to the chip as one hardened ASAP7 block of
-244.728 x 176.040 um. It contains about 112,500 standard cells and 36 SRAM
-macros, has its signal pins on M4 (west and east edges) and M5 (north and
-south edges), and takes its supplies on M9. The ports, their functions and
-the register map are given in the Cahir-CSIR interface document, and the
-function in the Cahir-CSIR specification.
+244.728 x 176.040 um, in two revisions with the same outline, pins, macros
+and power grid. The base revision runs ``core_clk`` at 1.15 GHz. The ECO
+revision runs it at 1.2 GHz and is the base's routed layout after timing ECO
+rounds, so it has the same logic, clock tree and pin positions. It contains
+about 112,500 standard cells and 36 SRAM macros, has its signal pins on M4
+(west and east edges) and M5 (north and south edges), and takes its supplies
+on M9. The ports, their functions and the register map are given in the
+Cahir-CSIR interface document, and the function in the Cahir-CSIR
+specification.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - base
+     - ECO
+   * - ``core_clk`` period
+     - 869.5 ps (1.15 GHz)
+     - 833.3 ps (1.2 GHz)
+   * - ``lite_clk`` period
+     - 1,739 ps
+     - 1,666.6 ps
+   * - database
+     - ``build/cahir_csir/final.*``
+     - ``build/cahir_csir/eco/final.*``
+   * - views
+     - ``build/cahir_csir/views/``
+     - ``build/cahir_csir/eco/views/``
+   * - sign-off configuration
+     - ``signoff/cahir_csir.toml``
+     - ``signoff/cahir_csir_eco.toml``
+
+The ECO revision differs from the base only in cells on its setup paths,
+which run on faster threshold voltage flavours, and in hold buffers on the
+scan and AXI4-Lite input paths that had less than 10 ps of hold at FF. The
+``lite_clk`` period is twice the core period in the constraints, so it is
+1,666.6 ps, 0.1 ps under the rounded 1,666.7 ps of 1.2 GHz divided by two.
+The two revisions can be swapped in the chip without a floorplan change.
 
 Views
 -----
 
-``make views`` writes every view into ``build/cahir_csir/views/`` from the
-final layout database, and ``make check-views`` reads them back (abstract
-size and pins, the timing models of all corners, and the parasitics on the
-final netlist).
+``make views`` writes every view of the base revision into
+``build/cahir_csir/views/`` from its final layout database, and ``make
+views-eco`` those of the ECO revision into ``build/cahir_csir/eco/views/``.
+``make check-views`` and ``make check-views-eco`` read each set back: the GDS
+as a complete stream, the abstract's size, signal pins and supply pins, each
+timing model with its pins and with delays that fall from slow to fast, each
+parasitic file on the netlist with no loaded net left out, and each
+constraint file with the clocks and periods of its revision.
 
 .. list-table::
    :header-rows: 1
@@ -76,46 +116,51 @@ Clocks and port budgets
 
    * - clock
      - pin
-     - period in ``func``
+     - period in ``func``, base
+     - period in ``func``, ECO
      - period in ``shift``
    * - ``core_clk``
      - ``core_clk``, south
      - 869.5 ps (1.15 GHz)
+     - 833.3 ps (1.2 GHz)
      - 10 ns
    * - ``lite_clk``
      - none, ``core_clk`` divided by 2 inside the block
      - 1,739 ps
+     - 1,666.6 ps
      - ``core_clk``, divider bypassed
    * - ``phy_clk``
      - ``phy_clk``, west, asynchronous to the others
      - 1,562.5 ps (640 MHz)
+     - 1,562.5 ps (640 MHz)
      - 10 ns
 
-The port budgets are the interface document's. At 1.15 GHz they are:
+The port budgets are the interface document's shares of the period, so they
+follow the revision:
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - input delay, max
-     - output delay, max
-   * - ``phy_csi_*``
+     - input and output delay, max, base
+     - input and output delay, max, ECO
+   * - ``phy_csi_*`` (input)
      - ``phy_clk``
      - 700 ps
-     -
+     - 700 ps
    * - ``m_axis_*``
      - ``core_clk``
      - 391.3 ps
-     - 391.3 ps
+     - 375.0 ps
    * - ``s_axil_*``, ``irq``
      - ``lite_clk``
      - 956.5 ps
-     - 956.5 ps
-   * - ``s_axil_phase``
+     - 916.6 ps
+   * - ``s_axil_phase`` (input)
      - ``core_clk``
      - 478.2 ps
-     -
+     - 458.3 ps
    * - ``scan_*``, ``test_mode``
      - ``core_clk``, or ``phy_clk`` for chains 14 and 15
      - 3 ns in ``shift``
@@ -126,29 +171,33 @@ the block's registers, not from the clock pins, so the chip must clock each
 partner register of an interface at the block's pin arrival plus the mean
 arrival of that clock below. Any difference between the two comes out of the
 chip's share of the period, for setup and for hold. The ``lite_clk`` arrival
-is counted from the ``core_clk`` pin, through the divider. The figures are
-those of the layout of commit ``941d425``. ``make views`` writes them again for every
-build, and the reports in the views folder are the reference.
+is counted from the ``core_clk`` pin, through the divider. ``make views``
+and ``make views-eco`` write the arrivals again for every build
+(``clock_latency_*.rpt`` in each views folder), and those reports are the
+reference. The figures below are those of the base layout of commit
+``941d425`` and of the ECO layout of commit ``65c8aee``, whose tree is the
+base's. The ECO's arrivals are up to 0.4 ps later, from the clock pins of the
+registers that were swapped to SLVT.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - slow (ps)
-     - typical (ps)
-     - fast (ps)
+     - slow (ps), base / ECO
+     - typical (ps), base / ECO
+     - fast (ps), base / ECO
    * - ``core_clk``
-     - 267.2
-     - 207.8
-     - 174.8
+     - 267.2 / 267.5
+     - 207.8 / 208.0
+     - 174.8 / 174.9
    * - ``lite_clk``
-     - 345.6
-     - 254.9
-     - 203.7
+     - 345.6 / 345.9
+     - 254.9 / 255.0
+     - 203.7 / 203.8
    * - ``phy_clk``
-     - 200.0
-     - 159.8
-     - 138.6
+     - 200.0 / 200.4
+     - 159.8 / 160.2
+     - 138.6 / 138.8
 
 The chip's AXI4-Lite side runs on its own divided clock. The block takes that
 clock's phase on ``s_axil_phase``, which must be high in the ``core_clk``

@@ -14,3 +14,19 @@ cahir_csir,setup_slack_ns,0.034536
 cahir_csir,synth_cells,101322
 cahir_csir,timed_endpoints,52644
 cahir_csir,wire_length_um,890729
+cahir_csir_eco,bench_report_cycles,32107
+cahir_csir_eco,bench_tone_cycles,230
+cahir_csir_eco,cell_area_um2,14840.9
+cahir_csir_eco,core_area_um2,41282.9
+cahir_csir_eco,die_area_um2,43081.9
+cahir_csir_eco,eco_changed_pct,0.0453261
+cahir_csir_eco,excepted_endpoints,763
+cahir_csir_eco,exceptions,20
+cahir_csir_eco,hold_slack_ns,0.00945
+cahir_csir_eco,max_delays_ns,12.3958
+cahir_csir_eco,period_ns,0.8333
+cahir_csir_eco,power_mw,281.065
+cahir_csir_eco,setup_slack_ns,0.016938
+cahir_csir_eco,synth_cells,112518
+cahir_csir_eco,timed_endpoints,52644
+cahir_csir_eco,wire_length_um,890855

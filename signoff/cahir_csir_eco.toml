@@ -36,6 +36,10 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
 
+# the workload runs at the ECO period, so that its power is that of 1.2 GHz
+[power]
+workload = "test=workload +period_ns=0.8333"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
