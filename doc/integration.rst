@@ -261,19 +261,43 @@ so the chip grid's drop up to the straps must be budgeted separately.
 The current of each rail is taken from the sign-off power run at the
 workload's power (``power_mw`` over the supply voltage), and its distribution
 over the straps from the sign-off IR run (``ir/VDD.current.csv`` and
-``ir/VSS.current.csv`` under ``build/cahir_csir/signoff/``). On the layout of
-commit ``941d425`` the workload draws 275.4 mW at TT (393 mA a rail at
-0.7 V), and the static drop is 1.18% on VDD and 1.17% on VSS. The macros
-account for 253.3 mW of that power: their Liberty power on the workload, with
-the specification's 2.5 mW a regfile and 3 mW a RAM added on top. This is an
-estimate from their typical views. The regfile rows along the north and south
-edges draw about 7 mW a macro and the report RAM column at the east edge the
-rest.
+``ir/VSS.current.csv`` under ``build/cahir_csir/signoff/`` and
+``build/cahir_csir/eco/signoff/``). The workload runs at each revision's
+core period, at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - base, 1.15 GHz
+     - ECO, 1.2 GHz
+   * - power on the workload
+     - 275.4 mW
+     - 281.1 mW
+   * - of which macros
+     - 253.3 mW
+     - 258.2 mW
+   * - current a rail at 0.7 V
+     - 393 mA
+     - 402 mA
+   * - static IR drop, VDD
+     - 1.18%
+     - 1.20%
+   * - static IR drop, VSS
+     - 1.17%
+     - 1.19%
+
+The macros' power is their Liberty power on the workload (157.4 mW in the
+base) with the specification's 2.5 mW a regfile and 3 mW a RAM (96 mW) added
+on top by sign-off. It is an estimate from their typical views, and so are
+the drops. A regfile draws about 7.4 mW and a report RAM about 6.2 mW, and
+the largest drop lies at the regfiles of the south row. Every view whose
+figures pass through a macro (timing models, power, IR) rests on the macros'
+typical models.
 
 Open items
 ----------
 
-The base revision passes the whole sign-off at 1.15 GHz on the layout of
-commit ``941d425``. The ECO revision at 1.2 GHz is not started, and its views
-will replace these once it signs off. Items that stay open are listed in
-``signoff/pending`` with their figures.
+Both revisions pass the whole sign-off, the base at 1.15 GHz and the ECO
+revision at 1.2 GHz, in the run recorded as ``signoff-1``. Items that stay
+open are listed in ``signoff/pending`` with their figures.

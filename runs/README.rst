@@ -108,9 +108,31 @@ one.
      - 0
      - 112,518
      - 14,837
+   * - ``eco-1``
+     - ``65c8aee``
+     - ECO round 1 and whole sign-off at 833.3 ps, FAIL (power and IR: the workload ran at the base period), then power and IR PASS
+     - +16.9
+     - 0
+     - +9.45 (FF)
+     - 34 after the incremental pass, final not printed
+     - 0
+     - 112,567
+     - 14,841
+   * - ``signoff-1``
+     - ``44fd29d``
+     - ``make release`` from a clean checkout, both revisions, SIGNOFF PASS twice
+     - +34.5 and +16.9
+     - 0
+     - +5.6 and +9.45 (FF)
+     - as ``route-6`` and ``eco-1``
+     - 0
+     - 112,518 and 112,567
+     - 14,837 and 14,841
 
-Slacks of the ``full-pass`` rows are sign-off's, the others the flow's own
-after extraction. The standard-cell area of a flow row counts the taps and
+Slacks of the ``eco-1`` row are at the ECO period of 833.3 ps, and those of
+``signoff-1`` at each revision's own period, base first.
+Slacks of the ``full-pass``, ``eco-1`` and ``signoff-1`` rows are
+sign-off's, the others the flow's own after extraction. The standard-cell area of a flow row counts the taps and
 leaves out fill, while sign-off's cell area in the ``full-pass`` rows leaves
 out the taps as well (77.5 um2 on every layout since ``db7e2b0``).
 
