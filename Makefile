@@ -128,6 +128,7 @@ clean:
 FORCE:
 
 include eco/eco.mk
+include eco/grade.mk
 include tests.mk
 include checks.mk
 include views.mk

@@ -577,6 +577,39 @@ def trial_table(before, after, hold_before, hold_after, base_hold, trial_hold, f
     return text
 
 
+def round_tables(args):
+    # what a round left: setup endpoints by group, the worst path of each, and hold under the limit at both corners
+    sessions = {corner: load_session(args.reports, corner, args.eco_period) for corner in ("slow", "fast")}
+    setup = sessions["slow"][1]
+    rows = []
+    for group, members in by_group(under(setup, args.margin)).items():
+        failing = [path for path in members if path.slack < 0.0]
+        rows.append([group, len(failing), slack_text(failing[0].slack) if failing else "",
+                     len(members), slack_text(members[0].slack) if members else ""])
+    rows.append(["all", len(under(setup, 0.0)), "", len(under(setup, args.margin)), ""])
+    text = "setup endpoints by group\n------------------------\n\n"
+    text += table(["group", f"under 0 at {args.eco_period} ps", "worst", f"under +{args.margin:.0f} ps", "worst"], rows)
+    text += "\nworst path of each group\n------------------------\n\n"
+    text += worst_paths_table(under(setup, args.margin)) if under(setup, args.margin) else "No endpoint is listed.\n"
+    text += "\nhold endpoints\n--------------\n\n"
+    for corner in ("fast", "slow"):
+        summary, _, hold = sessions[corner]
+        listed = under(hold, args.hold_limit)
+        label = "FF" if corner == "fast" else "SS"
+        text += (f"{label}: worst hold {slack_text(summary['worst slack min'])} ps, {len(listed)} endpoints under "
+                 f"{args.hold_limit:.0f} ps, {sum(1 for end in listed if end.endswith('/SI'))} of them scan inputs.\n")
+    for corner in ("slow", "fast"):
+        summary = sessions[corner][0]
+        text += (f"{'SS' if corner == 'slow' else 'FF'}: worst setup {slack_text(summary['worst slack max'])} ps, "
+                 f"setup TNS {summary['tns max']:.2f} ps, SLVT {summary['slvt']:.0f} of "
+                 f"{summary['lvt'] + summary['rvt'] + summary['slvt']:.0f} cells.\n")
+    if not args.tables:
+        raise PlanError("--round needs --tables")
+    args.tables.parent.mkdir(parents=True, exist_ok=True)
+    args.tables.write_text(text)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="ECO work list from the timing reports of eco/plan.tcl")
     parser.add_argument("--reports", type=Path, required=True)
@@ -586,10 +619,16 @@ def main():
     parser.add_argument("--hold-limit", type=float, default=10.0)
     parser.add_argument("--budget-share", type=float, default=0.04)
     parser.add_argument("--slvt-ceiling", type=float, default=0.32)
-    parser.add_argument("--changes", type=Path, required=True, help="SLVT swaps to write, one instance a line")
+    parser.add_argument("--changes", type=Path, help="SLVT swaps to write, one instance a line")
     parser.add_argument("--tables", type=Path, help="tables to write, after a trial of the swaps")
     parser.add_argument("--all-changes", type=Path, help="the swaps with those that the trial still asks for")
+    parser.add_argument("--round", action="store_true",
+                        help="tables of a round's result, from sessions at the ECO period alone")
     args = parser.parse_args()
+    if args.round:
+        return round_tables(args)
+    if not args.changes:
+        raise PlanError("--changes is needed for a work list")
 
     shift = round(args.base_period - args.eco_period, 3)
     periods = (args.base_period, args.eco_period)
