@@ -138,155 +138,175 @@ check-equivalence-fault: $(LAST_NETLIST) $(BUILD)/synth.v
 	@$(call expect_failure,$(call equivalence,$(CHECK_DIR)/equivalence-fault/inverted.v,$(CHECK_DIR)/equivalence-fault),\
 		$(CHECK_DIR)/equivalence-fault.txt,'^FAIL .* exit 1 ')
 
-# ECO revision: its database against the frozen base, and the base's checks on its files
+# ECO revisions: each database against the frozen base, and the base's checks on its files
 ECO ?= $(BUILD)/eco
 ECO_PERIOD ?= 833.3
-ECO_CHECK_DIR := $(CHECK_DIR)/eco
 ECO_CHANGE_BUDGET := 0.04
 ECO_SLVT_TARGET := 0.32
 EQUIV_CLOCKS := core_clk phy_clk
 
-.PHONY: checks-eco checks-eco-faults check-eco-count check-eco-count-fault check-eco-equivalence check-eco-equivalence-fault \
-	check-eco-grid check-eco-grid-fault check-eco-scan check-eco-scan-fault check-eco-reset check-eco-reset-fault \
-	check-eco-area check-eco-area-fault check-eco-clocks check-eco-clocks-fault
-
-checks-eco: check-eco-count check-eco-equivalence check-eco-grid check-eco-scan check-eco-reset check-eco-area check-eco-clocks
-
-checks-eco-faults: check-eco-count-fault check-eco-equivalence-fault check-eco-grid-fault check-eco-scan-fault \
-	check-eco-reset-fault check-eco-area-fault check-eco-clocks-fault
-
 # files that an ECO check needs, tested rather than made so that the check never rebuilds the base
 need_files = for file in $(1); do test -f $$file || { echo "FAIL no $$file"; exit 1; }; done
 
-# instances added, removed, moved and resized against the base
+# instances added, removed, moved and resized against the base, over every round
 ECO_COUNT = python3 checks/eco_count.py --settings flow/settings.tcl --base $(BUILD)/final.def --budget $(ECO_CHANGE_BUDGET)
 
-check-eco-count:
-	@$(call need_files,$(BUILD)/final.def $(ECO)/final.def)
-	@$(call keep_result,$(ECO_COUNT) --eco $(ECO)/final.def --changes $(ECO_CHECK_DIR)/changes.txt,$(ECO_CHECK_DIR)/count.txt)
-
-# one standard cell in twenty moved by a site
-check-eco-count-fault:
-	@$(call need_files,$(BUILD)/final.def $(ECO)/final.def)
-	mkdir -p $(ECO_CHECK_DIR)/count-fault
-	python3 checks/eco_count.py --move-cells 0.05 $(ECO)/final.def $(ECO_CHECK_DIR)/count-fault/moved.def
-	@$(call expect_failure,$(ECO_COUNT) --eco $(ECO_CHECK_DIR)/count-fault/moved.def,\
-		$(ECO_CHECK_DIR)/count-fault/result.txt,'^FAIL change budget')
-
-# the ECO netlist against the frozen netlist
+# an ECO netlist against the frozen netlist
 eco_equivalence = python3 checks/eco_equivalence.py --golden $(BUILD)/final.v --netlist $(1) --work $(2) \
 	--prove "$(call eco_equiv_command,in/golden.v,in/netlist.v,$(EQUIV_CLOCKS))"
-
-check-eco-equivalence:
-	@$(call need_files,$(BUILD)/final.v $(ECO)/final.v)
-	@mkdir -p $(ECO_CHECK_DIR)/equivalence
-	@$(call keep_result,$(call eco_equivalence,$(ECO)/final.v,$(ECO_CHECK_DIR)/equivalence),$(ECO_CHECK_DIR)/equivalence.txt)
-
-# the buffer before m_axis_tvalid turned into an inverter, and the first AND2x2 into an OR2x2
-check-eco-equivalence-fault:
-	@$(call need_files,$(BUILD)/final.v $(ECO)/final.v)
-	mkdir -p $(ECO_CHECK_DIR)/equivalence-fault/inverted $(ECO_CHECK_DIR)/equivalence-fault/swapped
-	python3 checks/netlist_fault.py --invert-output m_axis_tvalid $(ECO)/final.v $(ECO_CHECK_DIR)/equivalence-fault/inverted.v
-	@$(call expect_failure,$(call eco_equivalence,$(ECO_CHECK_DIR)/equivalence-fault/inverted.v,$(ECO_CHECK_DIR)/equivalence-fault/inverted),\
-		$(ECO_CHECK_DIR)/equivalence-fault/inverted.txt,'^FAIL .* exit 1 ')
-	python3 checks/netlist_fault.py --swap-gate AND2x2 OR2x2 $(ECO)/final.v $(ECO_CHECK_DIR)/equivalence-fault/swapped.v
-	@$(call expect_failure,$(call eco_equivalence,$(ECO_CHECK_DIR)/equivalence-fault/swapped.v,$(ECO_CHECK_DIR)/equivalence-fault/swapped),\
-		$(ECO_CHECK_DIR)/equivalence-fault/swapped.txt,'^FAIL .* exit 1 ')
 
 # special nets: every wire, via and shape of the power grid
 ECO_GRID = python3 checks/eco_grid.py --base $(BUILD)/final.def
 
-check-eco-grid:
-	@$(call need_files,$(BUILD)/final.def $(ECO)/final.def)
-	@$(call keep_result,$(ECO_GRID) --eco $(ECO)/final.def,$(ECO_CHECK_DIR)/grid.txt)
-
-# one M8 strap moved by 1 um
-check-eco-grid-fault:
-	@$(call need_files,$(BUILD)/final.def $(ECO)/final.def)
-	mkdir -p $(ECO_CHECK_DIR)/grid-fault
-	python3 checks/eco_grid.py --move-strap M8 $(ECO)/final.def $(ECO_CHECK_DIR)/grid-fault/strap.def
-	@$(call expect_failure,$(ECO_GRID) --eco $(ECO_CHECK_DIR)/grid-fault/strap.def,\
-		$(ECO_CHECK_DIR)/grid-fault/result.txt,'^FAIL .*: every wire')
-
-# scan shift through every chain of the base's list
-check-eco-scan:
-	@$(call need_files,$(ECO)/final.v $(SCAN_CHAINS))
-	@$(call keep_result,$(call scan_shift,$(ECO)/final.v,$(ECO_CHECK_DIR)/scan),$(ECO_CHECK_DIR)/scan.txt)
-
-check-eco-scan-fault:
-	@$(call need_files,$(ECO)/final.v $(SCAN_CHAINS))
-	mkdir -p $(ECO_CHECK_DIR)/scan-fault
-	python3 checks/scan_shift.py --chains $(SCAN_CHAINS) --cut-chain 5 $(ECO)/final.v $(ECO_CHECK_DIR)/scan-fault/cut.v
-	@$(call expect_failure,$(call scan_shift,$(ECO_CHECK_DIR)/scan-fault/cut.v,$(ECO_CHECK_DIR)/scan-fault/run),\
-		$(ECO_CHECK_DIR)/scan-fault/result.txt,'^FAIL chain 5 ')
-
-# control outputs known after reset, from X
-check-eco-reset:
-	@$(call need_files,$(ECO)/final.v)
-	@$(call keep_result,$(call NETLIST_RESET_CHECK,$(ECO)/final.v,$(ECO_CHECK_DIR)/reset),$(ECO_CHECK_DIR)/reset.txt)
-
-# the buffer before s_axil_bvalid cut from its driver, so that the output stays unknown
-check-eco-reset-fault:
-	@$(call need_files,$(ECO)/final.v)
-	mkdir -p $(ECO_CHECK_DIR)/reset-fault
-	python3 checks/netlist_fault.py --float-output s_axil_bvalid $(ECO)/final.v $(ECO_CHECK_DIR)/reset-fault/floating.v
-	@$(call expect_failure,$(call NETLIST_RESET_CHECK,$(ECO_CHECK_DIR)/reset-fault/floating.v,$(ECO_CHECK_DIR)/reset-fault/run),\
-		$(ECO_CHECK_DIR)/reset-fault/result.txt,'^FAIL s_axil_bvalid')
-
-# threshold voltage mix against the requirement ceiling, which is the ECO revision's own target
+# threshold voltage mix against the requirement ceiling, which is the ECO revisions' own target
 ECO_AREA_CHECK := python3 checks/area.py --settings flow/settings.tcl --start $(BUILD)/scan.def \
 	--slvt-target $(ECO_SLVT_TARGET) --slvt-ceiling $(SLVT_CEILING)
 
-check-eco-area:
-	@$(call need_files,$(BUILD)/scan.def $(ECO)/final.def)
-	@$(call keep_result,$(ECO_AREA_CHECK) --placed $(ECO)/final.def,$(ECO_CHECK_DIR)/area.txt)
+# clock trees at a revision's own period: period, database, corner, mode constraints, report
+eco_clock_check = CORE_PERIOD_PS=$(1) $(call clock_check,$(2),$(3),$(4),$(5))
 
-check-eco-area-fault:
-	@$(call need_files,$(BUILD)/scan.def $(ECO)/final.def)
-	mkdir -p $(ECO_CHECK_DIR)/area-fault
-	python3 checks/area.py --swap-to-slvt 0.5 $(ECO)/final.def $(ECO_CHECK_DIR)/area-fault/slvt.def
-	@$(call expect_failure,$(ECO_AREA_CHECK) --placed $(ECO_CHECK_DIR)/area-fault/slvt.def,\
-		$(ECO_CHECK_DIR)/area-fault/slvt.txt,'^FAIL SLVT share within the requirement ceiling')
+# own checks of one ECO revision and their fault runs: name, database folder, core period
+define eco_checks
+.PHONY: checks-$(1) checks-$(1)-faults check-$(1)-count check-$(1)-count-fault \
+	check-$(1)-equivalence check-$(1)-equivalence-fault check-$(1)-grid check-$(1)-grid-fault \
+	check-$(1)-scan check-$(1)-scan-fault check-$(1)-reset check-$(1)-reset-fault \
+	check-$(1)-area check-$(1)-area-fault check-$(1)-clocks check-$(1)-clocks-fault
 
-# clock trees of the ECO database at the ECO period, in every mode at both corners
-eco_clock_check = CORE_PERIOD_PS=$(ECO_PERIOD) $(call clock_check,$(1),$(2),$(3),$(4))
+checks-$(1): check-$(1)-count check-$(1)-equivalence check-$(1)-grid check-$(1)-scan check-$(1)-reset \
+	check-$(1)-area check-$(1)-clocks
 
-check-eco-clocks:
-	@$(call need_files,$(ECO)/final.odb)
-	@mkdir -p $(ECO_CHECK_DIR)/clocks
-	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-		$(call eco_clock_check,$(ECO)/final.odb,$$corner,constraints/$$mode.sdc,$(ECO_CHECK_DIR)/clocks/$$mode-$$corner.txt) \
-			> $(ECO_CHECK_DIR)/clocks/$$mode-$$corner.log 2>&1 || status=1; \
-		cat $(ECO_CHECK_DIR)/clocks/$$mode-$$corner.txt || status=1; \
-	done; done; exit $$status
+checks-$(1)-faults: check-$(1)-count-fault check-$(1)-equivalence-fault check-$(1)-grid-fault check-$(1)-scan-fault \
+	check-$(1)-reset-fault check-$(1)-area-fault check-$(1)-clocks-fault
+
+check-$(1)-count:
+	@$$(call need_files,$(BUILD)/final.def $(2)/final.def)
+	@$$(call keep_result,$$(ECO_COUNT) --eco $(2)/final.def --changes $(CHECK_DIR)/$(1)/changes.txt,$(CHECK_DIR)/$(1)/count.txt)
+
+# one standard cell in twenty moved by a site
+check-$(1)-count-fault:
+	@$$(call need_files,$(BUILD)/final.def $(2)/final.def)
+	mkdir -p $(CHECK_DIR)/$(1)/count-fault
+	python3 checks/eco_count.py --move-cells 0.05 $(2)/final.def $(CHECK_DIR)/$(1)/count-fault/moved.def
+	@$$(call expect_failure,$$(ECO_COUNT) --eco $(CHECK_DIR)/$(1)/count-fault/moved.def,\
+		$(CHECK_DIR)/$(1)/count-fault/result.txt,'^FAIL change budget')
+
+check-$(1)-equivalence:
+	@$$(call need_files,$(BUILD)/final.v $(2)/final.v)
+	@mkdir -p $(CHECK_DIR)/$(1)/equivalence
+	@$$(call keep_result,$$(call eco_equivalence,$(2)/final.v,$(CHECK_DIR)/$(1)/equivalence),$(CHECK_DIR)/$(1)/equivalence.txt)
+
+# the buffer before m_axis_tvalid turned into an inverter, and the first AND2x2 into an OR2x2
+check-$(1)-equivalence-fault:
+	@$$(call need_files,$(BUILD)/final.v $(2)/final.v)
+	mkdir -p $(CHECK_DIR)/$(1)/equivalence-fault/inverted $(CHECK_DIR)/$(1)/equivalence-fault/swapped
+	python3 checks/netlist_fault.py --invert-output m_axis_tvalid $(2)/final.v $(CHECK_DIR)/$(1)/equivalence-fault/inverted.v
+	@$$(call expect_failure,$$(call eco_equivalence,$(CHECK_DIR)/$(1)/equivalence-fault/inverted.v,$(CHECK_DIR)/$(1)/equivalence-fault/inverted),\
+		$(CHECK_DIR)/$(1)/equivalence-fault/inverted.txt,'^FAIL .* exit 1 ')
+	python3 checks/netlist_fault.py --swap-gate AND2x2 OR2x2 $(2)/final.v $(CHECK_DIR)/$(1)/equivalence-fault/swapped.v
+	@$$(call expect_failure,$$(call eco_equivalence,$(CHECK_DIR)/$(1)/equivalence-fault/swapped.v,$(CHECK_DIR)/$(1)/equivalence-fault/swapped),\
+		$(CHECK_DIR)/$(1)/equivalence-fault/swapped.txt,'^FAIL .* exit 1 ')
+
+check-$(1)-grid:
+	@$$(call need_files,$(BUILD)/final.def $(2)/final.def)
+	@$$(call keep_result,$$(ECO_GRID) --eco $(2)/final.def,$(CHECK_DIR)/$(1)/grid.txt)
+
+# one M8 strap moved by 1 um
+check-$(1)-grid-fault:
+	@$$(call need_files,$(BUILD)/final.def $(2)/final.def)
+	mkdir -p $(CHECK_DIR)/$(1)/grid-fault
+	python3 checks/eco_grid.py --move-strap M8 $(2)/final.def $(CHECK_DIR)/$(1)/grid-fault/strap.def
+	@$$(call expect_failure,$$(ECO_GRID) --eco $(CHECK_DIR)/$(1)/grid-fault/strap.def,\
+		$(CHECK_DIR)/$(1)/grid-fault/result.txt,'^FAIL .*: every wire')
+
+# scan shift through every chain of the base's list
+check-$(1)-scan:
+	@$$(call need_files,$(2)/final.v $(SCAN_CHAINS))
+	@$$(call keep_result,$$(call scan_shift,$(2)/final.v,$(CHECK_DIR)/$(1)/scan),$(CHECK_DIR)/$(1)/scan.txt)
+
+check-$(1)-scan-fault:
+	@$$(call need_files,$(2)/final.v $(SCAN_CHAINS))
+	mkdir -p $(CHECK_DIR)/$(1)/scan-fault
+	python3 checks/scan_shift.py --chains $(SCAN_CHAINS) --cut-chain 5 $(2)/final.v $(CHECK_DIR)/$(1)/scan-fault/cut.v
+	@$$(call expect_failure,$$(call scan_shift,$(CHECK_DIR)/$(1)/scan-fault/cut.v,$(CHECK_DIR)/$(1)/scan-fault/run),\
+		$(CHECK_DIR)/$(1)/scan-fault/result.txt,'^FAIL chain 5 ')
+
+# control outputs known after reset, from X
+check-$(1)-reset:
+	@$$(call need_files,$(2)/final.v)
+	@$$(call keep_result,$$(call NETLIST_RESET_CHECK,$(2)/final.v,$(CHECK_DIR)/$(1)/reset),$(CHECK_DIR)/$(1)/reset.txt)
+
+# the buffer before s_axil_bvalid cut from its driver, so that the output stays unknown
+check-$(1)-reset-fault:
+	@$$(call need_files,$(2)/final.v)
+	mkdir -p $(CHECK_DIR)/$(1)/reset-fault
+	python3 checks/netlist_fault.py --float-output s_axil_bvalid $(2)/final.v $(CHECK_DIR)/$(1)/reset-fault/floating.v
+	@$$(call expect_failure,$$(call NETLIST_RESET_CHECK,$(CHECK_DIR)/$(1)/reset-fault/floating.v,$(CHECK_DIR)/$(1)/reset-fault/run),\
+		$(CHECK_DIR)/$(1)/reset-fault/result.txt,'^FAIL s_axil_bvalid')
+
+check-$(1)-area:
+	@$$(call need_files,$(BUILD)/scan.def $(2)/final.def)
+	@$$(call keep_result,$$(ECO_AREA_CHECK) --placed $(2)/final.def,$(CHECK_DIR)/$(1)/area.txt)
+
+check-$(1)-area-fault:
+	@$$(call need_files,$(BUILD)/scan.def $(2)/final.def)
+	mkdir -p $(CHECK_DIR)/$(1)/area-fault
+	python3 checks/area.py --swap-to-slvt 0.5 $(2)/final.def $(CHECK_DIR)/$(1)/area-fault/slvt.def
+	@$$(call expect_failure,$$(ECO_AREA_CHECK) --placed $(CHECK_DIR)/$(1)/area-fault/slvt.def,\
+		$(CHECK_DIR)/$(1)/area-fault/slvt.txt,'^FAIL SLVT share within the requirement ceiling')
+
+# the recipe of the clock check stands after the template, because define would join its continued lines
+check-$(1)-clocks: clock_database := $(2)/final.odb
+check-$(1)-clocks: clock_period := $(3)
+check-$(1)-clocks: clock_results := $(CHECK_DIR)/$(1)/clocks
 
 # functional constraints with a clock-path slew limit that the tree misses
-check-eco-clocks-fault:
-	@$(call need_files,$(ECO)/final.odb)
-	mkdir -p $(ECO_CHECK_DIR)/clocks-fault
-	(cat constraints/func.sdc; echo; echo 'set_max_transition 60 -clock_path [all_clocks]') > $(ECO_CHECK_DIR)/clocks-fault/func.sdc
-	@$(call expect_failure,$(call eco_clock_check,$(ECO)/final.odb,slow,$(ECO_CHECK_DIR)/clocks-fault/func.sdc,$(ECO_CHECK_DIR)/clocks-fault/slew.txt),\
-		$(ECO_CHECK_DIR)/clocks-fault/slew.log,'^FAIL core_clk: clock-path slew')
+check-$(1)-clocks-fault:
+	@$$(call need_files,$(2)/final.odb)
+	mkdir -p $(CHECK_DIR)/$(1)/clocks-fault
+	(cat constraints/func.sdc; echo; echo 'set_max_transition 60 -clock_path [all_clocks]') > $(CHECK_DIR)/$(1)/clocks-fault/func.sdc
+	@$$(call expect_failure,$$(call eco_clock_check,$(3),$(2)/final.odb,slow,$(CHECK_DIR)/$(1)/clocks-fault/func.sdc,$(CHECK_DIR)/$(1)/clocks-fault/slew.txt),\
+		$(CHECK_DIR)/$(1)/clocks-fault/slew.log,'^FAIL core_clk: clock-path slew')
+endef
 
-# both revisions: the whole sign-off of each, one after the other, and beside them the hand-off views and the
-# project's own checks with their fault runs; a failure of any of them fails
+$(eval $(call eco_checks,eco,$(ECO),$(ECO_PERIOD)))
+$(eval $(call eco_checks,grade,$(GRADE),$(GRADE_PERIOD)))
+
+# skew, insertion delay and clock-path slew in every mode at both corners
+check-eco-clocks check-grade-clocks:
+	@$(call need_files,$(clock_database))
+	@mkdir -p $(clock_results)
+	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+		$(call eco_clock_check,$(clock_period),$(clock_database),$$corner,constraints/$$mode.sdc,$(clock_results)/$$mode-$$corner.txt) \
+			> $(clock_results)/$$mode-$$corner.log 2>&1 || status=1; \
+		cat $(clock_results)/$$mode-$$corner.txt || status=1; \
+	done; done; exit $$status
+
+# all three revisions: the whole sign-off of each, one after the other, and beside them the hand-off views and
+# the project's own checks with their fault runs; a failure of any of them fails. The sign-off runs never go side
+# by side, because one of them can take up to 36 GB.
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS :=
-OWN_CHECKS := views check-views check-views-fault views-eco check-views-eco checks checks-faults checks-eco checks-eco-faults
+SIGNOFF_FLAGS_BASE = $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_ECO = $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_GRADE = $(SIGNOFF_FLAGS)
+OWN_CHECKS := views check-views check-views-fault views-eco check-views-eco views-grade check-views-grade \
+	checks checks-faults checks-eco checks-eco-faults checks-grade checks-grade-faults
 
 .PHONY: signoff release
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.png $(ECO)/final.gds $(ECO)/final.png
+signoff: $(BUILD)/final.gds $(BUILD)/final.png $(ECO)/final.gds $(ECO)/final.png $(GRADE)/final.gds $(GRADE)/final.png
 	@status=0; \
 	$(MAKE) -k $(OWN_CHECKS) > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO)/signoff || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_BASE) --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_ECO) --out $(ECO)/signoff || status=1; \
+	signoff run signoff/$(TOP)_grade.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_GRADE) --out $(GRADE)/signoff || status=1; \
 	wait $$own || status=1; \
 	cat $(BUILD)/logs/own_checks.log; \
-	if [ $$status -eq 0 ]; then echo "make signoff: both revisions and the own checks pass"; \
+	if [ $$status -eq 0 ]; then echo "make signoff: all three revisions and the own checks pass"; \
 	else echo "make signoff: a sign-off run or an own check failed"; fi; \
 	exit $$status
 
-# the same with the release bars on both sign-off runs
+# the same with the release bars on every sign-off run; a revision that still has open items runs without them
+# when its flags are given empty, for example make release SIGNOFF_FLAGS_GRADE=
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
