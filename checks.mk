@@ -271,6 +271,19 @@ endef
 $(eval $(call eco_checks,eco,$(ECO),$(ECO_PERIOD)))
 $(eval $(call eco_checks,grade,$(GRADE),$(GRADE_PERIOD)))
 
+# every round of the grade on its own against the frozen netlist, for the round records
+GRADE_ROUND_CHECK_DIR := $(CHECK_DIR)/grade/rounds
+
+.PHONY: check-grade-rounds
+check-grade-rounds: $(foreach round,$(GRADE_ROUNDS),$(GRADE_ROUND_CHECK_DIR)/round$(round).txt)
+
+$(GRADE_ROUND_CHECK_DIR)/round%.txt: $(GRADE)/round%.odb $(BUILD)/final.v checks/write_netlist.tcl
+	mkdir -p $(GRADE_ROUND_CHECK_DIR)/round$*
+	DATABASE=$< NETLIST=$(GRADE_ROUND_CHECK_DIR)/round$*.v $(call check_pnr_command,checks/write_netlist.tcl) \
+		> $(GRADE_ROUND_CHECK_DIR)/round$*.log 2>&1
+	@$(call eco_equivalence,$(GRADE_ROUND_CHECK_DIR)/round$*.v,$(GRADE_ROUND_CHECK_DIR)/round$*) > $@.new 2>&1; \
+		status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
+
 # skew, insertion delay and clock-path slew in every mode at both corners
 check-eco-clocks check-grade-clocks:
 	@$(call need_files,$(clock_database))

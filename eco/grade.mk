@@ -82,17 +82,17 @@ $(GRADE_POWER)/round%_slow.rpt $(GRADE_POWER)/round%_fast.rpt: $(GRADE)/round%.o
 	$(call run_stage,grade_power_round$*_slow,$(call grade_power_session,$<,slow,$(GRADE_POWER)/round$*_slow.rpt))
 	$(call run_stage,grade_power_round$*_fast,$(call grade_power_session,$<,fast,$(GRADE_POWER)/round$*_fast.rpt))
 
-# what the last round left, timed and grouped as the work list
+# what each round left, timed and grouped as the work list
 GRADE_RESULT := $(GRADE)/result
-grade_result_session = STAGE=final CORNER=$(1) SETUP_SLACK_MAX=$(2) PLAN_DIR=$(GRADE_RESULT) \
+grade_result_session = STAGE=round$(1) CORNER=$(2) SETUP_SLACK_MAX=$(3) PLAN_DIR=$(GRADE_RESULT)/round$(1) \
 	$(call grade_pnr_command,eco/plan.tcl)
 
 .PHONY: grade-result
-grade-result: $(GRADE_RESULT)/tables.rst
+grade-result: $(foreach round,$(GRADE_ROUNDS),$(GRADE_RESULT)/round$(round).rst)
 
-$(GRADE_RESULT)/tables.rst: $(GRADE)/final.odb eco/plan.tcl eco/plan.py $(FLOW_COMMON) flow/corners.tcl | $(GRADE)/logs
-	mkdir -p $(GRADE_RESULT)
-	$(call run_stage,grade_result_slow,$(call grade_result_session,slow,$(ECO_PLAN_MARGIN)))
-	$(call run_stage,grade_result_fast,$(call grade_result_session,fast,0))
-	python3 eco/plan.py --round --reports $(GRADE_RESULT) --base-period $(ECO_PERIOD) --eco-period $(GRADE_PERIOD) \
+$(GRADE_RESULT)/round%.rst: $(GRADE)/round%.odb eco/plan.tcl eco/plan.py $(FLOW_COMMON) flow/corners.tcl | $(GRADE)/logs
+	mkdir -p $(GRADE_RESULT)/round$*
+	$(call run_stage,grade_result_round$*_slow,$(call grade_result_session,$*,slow,$(ECO_PLAN_MARGIN)))
+	$(call run_stage,grade_result_round$*_fast,$(call grade_result_session,$*,fast,0))
+	python3 eco/plan.py --round --reports $(GRADE_RESULT)/round$* --base-period $(ECO_PERIOD) --eco-period $(GRADE_PERIOD) \
 		--margin $(ECO_PLAN_MARGIN) --tables $@
