@@ -19,7 +19,7 @@ $(ECO)/logs:
 round_start = $(if $(filter 1,$(1)),$(BUILD)/final.odb,$(ECO)/round$(shell expr $(1) - 1).odb)
 
 define eco_round
-$(eval $(call inputs_of,eco_round$(1),$(call round_start,$(1)) $(FLOW_COMMON) flow/corners.tcl flow/report.tcl eco/round.tcl eco/settings.tcl eco/eco.mk))
+$(eval $(call inputs_of,eco_round$(1),$(call round_start,$(1)) $(FLOW_COMMON) flow/corners.tcl flow/report.tcl eco/round.tcl eco/rounds.tcl eco/settings.tcl eco/eco.mk))
 
 $(ECO)/round$(1).odb $(ECO)/round$(1).def &: $(BUILD)/eco_round$(1).inputs | $(ECO)/logs
 	$$(call run_stage,eco_round$(1),ROUND=$(1) START_DB=$(call round_start,$(1)) $$(call eco_pnr_command,eco/round.tcl))

@@ -20,7 +20,7 @@ grade_start = $(if $(filter $(firstword $(GRADE_ROUNDS)),$(1)),$(ECO_LAST),$(GRA
 
 define grade_round
 $(eval $(call inputs_of,grade_round$(1),$(call grade_start,$(1)) $(FLOW_COMMON) flow/corners.tcl flow/report.tcl \
-	eco/grade.tcl eco/grade_settings.tcl))
+	eco/grade.tcl eco/rounds.tcl eco/grade_settings.tcl))
 
 $(GRADE)/round$(1).odb $(GRADE)/round$(1).def &: $(BUILD)/grade_round$(1).inputs | $(GRADE)/logs
 	$$(call run_stage,grade_round$(1),ROUND=$(1) START_DB=$(call grade_start,$(1)) $$(call grade_pnr_command,eco/grade.tcl))

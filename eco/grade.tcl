@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source eco/grade_settings.tcl
+source eco/rounds.tcl
 set corners {slow fast}
 source flow/corners.tcl
 
@@ -21,26 +22,7 @@ file mkdir $report_dir
 
 # macros, taps and tie cells stay; the clock tree stays unless the round sizes it
 remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match TIE* [$master getName]]} {
-        lappend held [$inst getName]
-    }
-}
-if {![dict exists $settings clock_tree]} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend held [[$iterm getInst] getName]
-            }
-        }
-    }
-}
-set held [lsort -unique $held]
+set held [held_cells $block [expr {![dict exists $settings clock_tree]}]]
 set_dont_touch [get_cells $held]
 puts "grade round $round: [llength $held] cells held"
 
@@ -52,10 +34,7 @@ report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_tns -digits 2
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set before [cell_places $block]
 
 global_route -start_incremental
 repair_timing -setup -setup_margin [dict get $settings setup_margin] -sequence [dict get $settings moves] \
@@ -75,57 +54,10 @@ foreach {mode value} {func 0 shift 1} {
 set_mode func
 repair_timing -hold -hold_margin [dict get $settings hold_margin] -hold_missed_only
 
-# new and resized cells are legalized around the others, which stay where they are
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] ne "LOCKED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_changed $block $before
 check_placement
 
-# change list, and the nets of every new, resized or moved cell lose their wires
-set changes [open $report_dir/grade_round${round}_changes.txt w]
-set counts [dict create added 0 resized 0 moved 0 removed 0]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name]} {
-        set kind added
-    } elseif {[dict get $before $name] eq $now} {
-        continue
-    } elseif {[lrange [dict get $before $name] 1 end] eq [lrange $now 1 end]} {
-        set kind resized
-    } else {
-        set kind moved
-    }
-    dict incr counts $kind
-    set was -
-    if {[dict exists $before $name]} {
-        set was [lindex [dict get $before $name] 0]
-    }
-    puts $changes "$kind $name $was $now"
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-foreach name [dict keys $before] {
-    if {[$block findInst $name] eq "NULL"} {
-        dict incr counts removed
-        puts $changes "removed $name [lindex [dict get $before $name] 0]"
-    }
-}
-close $changes
+set counts [record_changes $block $before $report_dir/grade_round${round}_changes.txt]
 puts "grade round $round: $counts"
 
 # the swaps must leave SLVT within the ceiling

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source eco/settings.tcl
+source eco/rounds.tcl
 set corners {slow fast}
 source flow/corners.tcl
 
@@ -20,24 +21,7 @@ file mkdir $report_dir
 
 # frozen: the clock tree (every cell that drives a clock net), macros, taps and the tie cells stay as they are
 remove_fillers
-set frozen {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend frozen [[$iterm getInst] getName]
-        }
-    }
-}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match TIE* [$master getName]]} {
-        lappend frozen [$inst getName]
-    }
-}
-set frozen [lsort -unique $frozen]
+set frozen [held_cells $block 1]
 set_dont_touch [get_cells $frozen]
 puts "eco round $round: [llength $frozen] clock-tree cells, macros, taps and ties held"
 
@@ -49,10 +33,7 @@ report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_tns -digits 2
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set before [cell_places $block]
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves -skip_buffer_removal -skip_pin_swap
@@ -60,57 +41,10 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves 
 # flat timing, which reads hold a few ps worse than the block alone
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
-# new and resized cells are legalized around the others, which stay where they are
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] ne "LOCKED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
+legalize_changed $block $before
 check_placement
 
-# a change list for the record, and the nets of every new, resized or moved cell lose their wires
-set changes [open $report_dir/eco_round${round}_changes.txt w]
-set counts [dict create added 0 resized 0 moved 0 removed 0]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name]} {
-        set kind added
-    } elseif {[dict get $before $name] eq $now} {
-        continue
-    } elseif {[lrange [dict get $before $name] 1 end] eq [lrange $now 1 end]} {
-        set kind resized
-    } else {
-        set kind moved
-    }
-    dict incr counts $kind
-    set was -
-    if {[dict exists $before $name]} {
-        set was [lindex [dict get $before $name] 0]
-    }
-    puts $changes "$kind $name $was $now"
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-foreach name [dict keys $before] {
-    if {[$block findInst $name] eq "NULL"} {
-        dict incr counts removed
-        puts $changes "removed $name [lindex [dict get $before $name] 0]"
-    }
-}
-close $changes
+set counts [record_changes $block $before $report_dir/eco_round${round}_changes.txt]
 puts "eco round $round: $counts"
 global_route -end_incremental
 
