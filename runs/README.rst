@@ -128,9 +128,31 @@ one.
      - 0
      - 112,518 and 112,567
      - 14,837 and 14,841
+   * - ``eco-2``
+     - ``3f597bc``
+     - speed grade work list and ECO round 2 at 769.2 ps, then slack, electrical, clocks and frozen: FAIL (one scan enable at 327.9 ps against 320 ps)
+     - +8.59
+     - 0
+     - +9.68 (FF)
+     - 4 gcell edges over, with free tracks
+     - 0
+     - 112,591
+     - not kept
+   * - ``eco-3``
+     - ``3f597bc``, signed off at ``9bc6e18``
+     - ECO round 3 and whole sign-off of the speed grade at 769.2 ps, SIGNOFF PASS
+     - +17.58
+     - 0
+     - +8.02 (FF)
+     - 3 gcell edges over, with free tracks
+     - 0
+     - 112,600
+     - 14,847
 
-Slacks of the ``eco-1`` row are at the ECO period of 833.3 ps, and those of
-``signoff-1`` at each revision's own period, base first.
+Slacks of the ``eco-1`` row are at the ECO period of 833.3 ps, those of
+``signoff-1`` at each revision's own period, base first, and those of
+``eco-2`` and ``eco-3`` at the speed grade's 769.2 ps. The ``eco-2`` slacks
+are the flow's, those of ``eco-3`` sign-off's.
 Slacks of the ``full-pass``, ``eco-1`` and ``signoff-1`` rows are
 sign-off's, the others the flow's own after extraction. The standard-cell area of a flow row counts the taps and
 leaves out fill, while sign-off's cell area in the ``full-pass`` rows leaves

@@ -30,3 +30,19 @@ cahir_csir_eco,setup_slack_ns,0.016938
 cahir_csir_eco,synth_cells,112518
 cahir_csir_eco,timed_endpoints,52644
 cahir_csir_eco,wire_length_um,890855
+cahir_csir_grade,bench_report_cycles,32107
+cahir_csir_grade,bench_tone_cycles,230
+cahir_csir_grade,cell_area_um2,14847
+cahir_csir_grade,core_area_um2,41282.9
+cahir_csir_grade,die_area_um2,43081.9
+cahir_csir_grade,eco_changed_pct,0.273734
+cahir_csir_grade,excepted_endpoints,763
+cahir_csir_grade,exceptions,20
+cahir_csir_grade,hold_slack_ns,0.008017
+cahir_csir_grade,max_delays_ns,12.3317
+cahir_csir_grade,period_ns,0.7692
+cahir_csir_grade,power_mw,292.415
+cahir_csir_grade,setup_slack_ns,0.01758
+cahir_csir_grade,synth_cells,112518
+cahir_csir_grade,timed_endpoints,52644
+cahir_csir_grade,wire_length_um,893193
