@@ -2,15 +2,17 @@ Cahir-CSIR integration notes
 ============================
 
 ``cahir_csir`` is delivered to the chip as one hardened ASAP7 block of
-244.728 x 176.040 um, in two revisions with the same outline, pins, macros
+244.728 x 176.040 um, in three revisions with the same outline, pins, macros
 and power grid. The base revision runs ``core_clk`` at 1.15 GHz. The ECO
 revision runs it at 1.2 GHz and is the base's routed layout after timing ECO
-rounds, so it has the same logic, clock tree and pin positions. It contains
-about 112,500 standard cells and 36 SRAM macros, has its signal pins on M4
-(west and east edges) and M5 (north and south edges), and takes its supplies
-on M9. The ports, their functions and the register map are given in the
-Cahir-CSIR interface document, and the function in the Cahir-CSIR
-specification.
+rounds, so it has the same logic, clock tree and pin positions. The speed
+grade runs it at 1.3 GHz and is the ECO revision's routed layout after two
+further ECO rounds, so it keeps the same logic, clock tree and pin positions
+too. It contains about 112,500 standard cells and 36 SRAM macros, has its
+signal pins on M4 (west and east edges) and M5 (north and south edges), and
+takes its supplies on M9. The ports, their functions and the register map
+are given in the Cahir-CSIR interface document, and the function in the
+Cahir-CSIR specification.
 
 Revisions
 ---------
@@ -21,36 +23,53 @@ Revisions
    * - 
      - base
      - ECO
+     - speed grade
    * - ``core_clk`` period
      - 869.5 ps (1.15 GHz)
      - 833.3 ps (1.2 GHz)
+     - 769.2 ps (1.3 GHz)
    * - ``lite_clk`` period
      - 1,739 ps
      - 1,666.6 ps
+     - 1,538.4 ps
    * - database
      - ``build/cahir_csir/final.*``
      - ``build/cahir_csir/eco/final.*``
+     - ``build/cahir_csir/grade/final.*``
    * - views
      - ``build/cahir_csir/views/``
      - ``build/cahir_csir/eco/views/``
+     - ``build/cahir_csir/grade/views/``
    * - sign-off configuration
      - ``signoff/cahir_csir.toml``
      - ``signoff/cahir_csir_eco.toml``
+     - ``signoff/cahir_csir_grade.toml``
 
 The ECO revision differs from the base only in cells on its setup paths,
 which run on faster threshold voltage flavours, and in hold buffers on the
 scan and AXI4-Lite input paths that had less than 10 ps of hold at FF. The
 ``lite_clk`` period is twice the core period in the constraints, so it is
 1,666.6 ps, 0.1 ps under the rounded 1,666.7 ps of 1.2 GHz divided by two.
-The two revisions can be swapped in the chip without a floorplan change.
+
+The speed grade differs from the ECO revision in about 5,400 cells on its
+setup paths at 769.2 ps, most of which were swapped to a faster threshold
+voltage flavour and the rest resized in place, and in 33 added buffers. Of
+these, 32 are hold buffers and one repairs the slew of a scan enable net that
+had risen after rerouting. SLVT cells make up 9.0% of its 112,600 cells,
+against 6.9% in the ECO revision. Its ``lite_clk`` period is again twice the
+core period, 1,538.4 ps, which is 0.1 ps under the rounded 1,538.5 ps of
+1.3 GHz divided by two. The three revisions can be swapped in the chip
+without a floorplan change.
 
 Views
 -----
 
 ``make views`` writes every view of the base revision into
-``build/cahir_csir/views/`` from its final layout database, and ``make
-views-eco`` those of the ECO revision into ``build/cahir_csir/eco/views/``.
-``make check-views`` and ``make check-views-eco`` read each set back: the GDS
+``build/cahir_csir/views/`` from its final layout database, ``make
+views-eco`` those of the ECO revision into ``build/cahir_csir/eco/views/``,
+and ``make views-grade`` those of the speed grade into
+``build/cahir_csir/grade/views/``. ``make check-views``, ``make
+check-views-eco`` and ``make check-views-grade`` read each set back: the GDS
 as a complete stream, the abstract's size, signal pins and supply pins, each
 timing model with its pins and with delays that fall from slow to fast, each
 parasitic file on the netlist with no loaded net left out, and each
@@ -118,19 +137,23 @@ Clocks and port budgets
      - pin
      - period in ``func``, base
      - period in ``func``, ECO
+     - period in ``func``, speed grade
      - period in ``shift``
    * - ``core_clk``
      - ``core_clk``, south
      - 869.5 ps (1.15 GHz)
      - 833.3 ps (1.2 GHz)
+     - 769.2 ps (1.3 GHz)
      - 10 ns
    * - ``lite_clk``
      - none, ``core_clk`` divided by 2 inside the block
      - 1,739 ps
      - 1,666.6 ps
+     - 1,538.4 ps
      - ``core_clk``, divider bypassed
    * - ``phy_clk``
      - ``phy_clk``, west, asynchronous to the others
+     - 1,562.5 ps (640 MHz)
      - 1,562.5 ps (640 MHz)
      - 1,562.5 ps (640 MHz)
      - 10 ns
@@ -145,24 +168,30 @@ follow the revision:
      - clock
      - input and output delay, max, base
      - input and output delay, max, ECO
+     - input and output delay, max, speed grade
    * - ``phy_csi_*`` (input)
      - ``phy_clk``
+     - 700 ps
      - 700 ps
      - 700 ps
    * - ``m_axis_*``
      - ``core_clk``
      - 391.3 ps
      - 375.0 ps
+     - 346.1 ps
    * - ``s_axil_*``, ``irq``
      - ``lite_clk``
      - 956.5 ps
      - 916.6 ps
+     - 846.1 ps
    * - ``s_axil_phase`` (input)
      - ``core_clk``
      - 478.2 ps
      - 458.3 ps
+     - 423.1 ps
    * - ``scan_*``, ``test_mode``
      - ``core_clk``, or ``phy_clk`` for chains 14 and 15
+     - 3 ns in ``shift``
      - 3 ns in ``shift``
      - 3 ns in ``shift``
 
@@ -171,33 +200,35 @@ the block's registers, not from the clock pins, so the chip must clock each
 partner register of an interface at the block's pin arrival plus the mean
 arrival of that clock below. Any difference between the two comes out of the
 chip's share of the period, for setup and for hold. The ``lite_clk`` arrival
-is counted from the ``core_clk`` pin, through the divider. ``make views``
-and ``make views-eco`` write the arrivals again for every build
-(``clock_latency_*.rpt`` in each views folder), and those reports are the
-reference. The figures below are those of the base layout of commit
-``941d425`` and of the ECO layout of commit ``65c8aee``, whose tree is the
-base's. The ECO's arrivals are up to 0.4 ps later, from the clock pins of the
-registers that were swapped to SLVT.
+is counted from the ``core_clk`` pin, through the divider. ``make views``,
+``make views-eco`` and ``make views-grade`` write the arrivals again for
+every build (``clock_latency_*.rpt`` in each views folder), and those reports
+are the reference. The figures below are those of the base layout of commit
+``941d425``, of the ECO layout of commit ``65c8aee`` and of the speed grade's
+layout of commit ``3f597bc``, whose trees are the base's. The ECO's arrivals
+are up to 0.4 ps later, from the clock pins of the registers that were
+swapped to SLVT. The speed grade's lie within 0.7 ps of the ECO's, from the
+registers that its rounds resized, swapped or moved.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - slow (ps), base / ECO
-     - typical (ps), base / ECO
-     - fast (ps), base / ECO
+     - slow (ps), base / ECO / speed grade
+     - typical (ps), base / ECO / speed grade
+     - fast (ps), base / ECO / speed grade
    * - ``core_clk``
-     - 267.2 / 267.5
-     - 207.8 / 208.0
-     - 174.8 / 174.9
+     - 267.2 / 267.5 / 268.2
+     - 207.8 / 208.0 / 208.6
+     - 174.8 / 174.9 / 175.4
    * - ``lite_clk``
-     - 345.6 / 345.9
-     - 254.9 / 255.0
-     - 203.7 / 203.8
+     - 345.6 / 345.9 / 345.8
+     - 254.9 / 255.0 / 255.0
+     - 203.7 / 203.8 / 203.8
    * - ``phy_clk``
-     - 200.0 / 200.4
-     - 159.8 / 160.2
-     - 138.6 / 138.8
+     - 200.0 / 200.4 / 200.9
+     - 159.8 / 160.2 / 160.5
+     - 138.6 / 138.8 / 139.1
 
 The chip's AXI4-Lite side runs on its own divided clock. The block takes that
 clock's phase on ``s_axil_phase``, which must be high in the ``core_clk``
@@ -261,9 +292,9 @@ so the chip grid's drop up to the straps must be budgeted separately.
 The current of each rail is taken from the sign-off power run at the
 workload's power (``power_mw`` over the supply voltage), and its distribution
 over the straps from the sign-off IR run (``ir/VDD.current.csv`` and
-``ir/VSS.current.csv`` under ``build/cahir_csir/signoff/`` and
-``build/cahir_csir/eco/signoff/``). The workload runs at each revision's
-core period, at TT.
+``ir/VSS.current.csv`` under ``build/cahir_csir/signoff/``,
+``build/cahir_csir/eco/signoff/`` and ``build/cahir_csir/grade/signoff/``).
+The workload runs at each revision's core period, at TT.
 
 .. list-table::
    :header-rows: 1
@@ -271,21 +302,27 @@ core period, at TT.
    * - 
      - base, 1.15 GHz
      - ECO, 1.2 GHz
+     - speed grade, 1.3 GHz
    * - power on the workload
      - 275.4 mW
      - 281.1 mW
+     - 292.4 mW
    * - of which macros
      - 253.3 mW
      - 258.2 mW
+     - 267.9 mW
    * - current a rail at 0.7 V
      - 393 mA
      - 402 mA
+     - 418 mA
    * - static IR drop, VDD
      - 1.18%
      - 1.20%
+     - 1.24%
    * - static IR drop, VSS
      - 1.17%
      - 1.19%
+     - 1.23%
 
 The macros' power is their Liberty power on the workload (157.4 mW in the
 base) with the specification's 2.5 mW a regfile and 3 mW a RAM (96 mW) added
@@ -298,6 +335,8 @@ typical models.
 Open items
 ----------
 
-Both revisions pass the whole sign-off, the base at 1.15 GHz and the ECO
-revision at 1.2 GHz, in the run recorded as ``signoff-1``. Items that stay
-open are listed in ``signoff/pending`` with their figures.
+The base revision at 1.15 GHz and the ECO revision at 1.2 GHz pass the
+whole sign-off in the run recorded as ``signoff-1``, and the speed grade at
+1.3 GHz passes it with ``signoff/cahir_csir_grade.toml`` in the run recorded
+as ``eco-3``. The grade's power and IR figures above come from that run.
+Items that stay open are listed in ``signoff/pending`` with their figures.

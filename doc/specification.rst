@@ -13,7 +13,8 @@ the reports over a 64-bit AXI4-Stream. Configuration and status are on
 AXI4-Lite.
 
 The design is one flat level, ``cahir_csir``, in ASAP7. The base revision is
-closed at 1.15 GHz and the ECO revision at 1.2 GHz. Ports and registers are
+closed at 1.15 GHz, the ECO revision at 1.2 GHz and the speed grade at
+1.3 GHz. Ports and registers are
 specified in the Cahir-CSIR interface document.
 
 Data flow
@@ -1002,10 +1003,12 @@ Clocks
      - period
    * - ``core_clk``
      - port, south edge
-     - 869.5 ps (1.15 GHz); 833.3 ps in the ECO revision
+     - 869.5 ps (1.15 GHz); 833.3 ps in the ECO revision; 769.2 ps in the
+       speed grade
    * - ``lite_clk``
      - ``core_clk`` divided by 2 inside the block
-     - 1,739 ps; 1,666.7 ps in the ECO revision
+     - 1,739 ps; 1,666.7 ps in the ECO revision; 1,538.4 ps in the speed
+       grade
    * - ``phy_clk``
      - port, west edge
      - 1,562.5 ps (640 MHz), asynchronous
@@ -1096,3 +1099,25 @@ and reported apart and does not use the budget. Fill is removed and placed
 again in each round, so the count is also reported with fill included.
 
 SLVT stays at most 32% of the placed standard cells, as in the base.
+
+Speed grade
+-----------
+
+The speed grade runs ``core_clk`` at 769.2 ps (1.3 GHz) and ``lite_clk`` at
+1,538.4 ps, through the same ``CORE_PERIOD_PS``. It continues the timing ECO
+of the 1.2 GHz revision, so its rounds are rounds 2, 3 and so on, each on the
+routed database of the round before and round 2 on that of round 1. The
+1.2 GHz revision's database and views stay as they are. The frozen start of
+every round stays the routed base database, and the change budget of 4,500
+instances holds for all rounds together, round 1 included. The port budgets
+are 45% of 769.2 ps (346.1 ps) on the AXI4-Stream ports and 55% of
+1,538.4 ps (846.1 ps) on the AXI4-Lite ports and ``irq``.
+
+A round of the grade has the moves of an ECO round. It may also size clock
+buffers or add delay at the leaves of the clock tree where the paths call for
+useful skew, as long as hold is met at SS and FF in both modes and the
+clock-path slew stays within its limit at every corner and mode. The grade's
+rounds so far change no cell of the clock tree, so its sign-off keeps the
+clock tree frozen as the ECO revision's does. Each round is made by script
+from the timing of the round before, proved equal to the frozen base netlist,
+and judged on its extracted routed database.
