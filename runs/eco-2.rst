@@ -113,6 +113,28 @@ test mode trees freed. In round 2 that repair found nothing to do, since the
 net is over the limit only after the rerouting at the end of the round, and
 the round's database came out unchanged. Round 3 repairs it.
 
+``make grade-result`` timed the round's database as the work list was timed
+and grouped what it left (``build/cahir_csir/grade/result/round2.rst``):
+
+======================  ==================  ===================  ==================  =====================
+group                   before, under 0 ps  before, under +10    after, under 0 ps   after, under +10
+======================  ==================  ===================  ==================  =====================
+CORDIC recurrence       1049                1510                 0                   1 (+8.59)
+Gram multiply-add       116                 164                  0                   0
+scaler                  66                  74                   0                   0
+crossbar and bank read  0                   0                    0                   0
+ingest                  0                   0                    0                   0
+ports                   35                  53                   0                   0
+other                   2                   6                    0                   0
+all                     1268                1807                 0                   1
+======================  ==================  ===================  ==================  =====================
+
+The one endpoint left under +10 ps is
+``lane[6].u_lane.u_engine0.path[1].y_value[11]$_DFF_P_/D``, a mode decode
+from ``lane[6].u_lane.mode0[3]`` with a fanout of 53, 16 cells and 39 ps of
+clock skew. Hold after the round: 5 endpoints under 10 ps at FF, all scan
+inputs, and none at SS.
+
 Change count
 ------------
 
@@ -202,8 +224,9 @@ The sign-off power and IR of the round ran in the same run as its ``equiv``
 revision's figures are those of its own period, since its sign-off
 configuration runs the workload at 833.3 ps.
 
-Not checked in this round: the rest of the sign-off ran only on the final
-layout of the grade, after round 3 (``runs/eco-3.rst``), and the round's
+Not checked in this round: the rest of the sign-off, the DRC deck among it,
+ran only on the final layout of the grade, after round 3
+(``runs/eco-3.rst``), and the round's
 slack, electrical, clocks and frozen checks only in the sign-off run named
 above, on the layout of the round's first run, which the committed round
 gives unchanged.

@@ -29,7 +29,10 @@ with 3 gcell edges over their adjusted capacity, all with free tracks, and
 detailed routing with 0 violations.
 
 After the round the flow read +14.00 ps of setup at SS with no endpoint under
-+10 ps, and the round's work ended there: no endpoint was left that a further
++10 ps in any group (``build/cahir_csir/grade/result/round3.rst``), where
+round 2 had left one CORDIC recurrence endpoint at +8.59 ps and none under 0.
+At FF one scan input stayed under 10 ps of hold (+9.62 ps), and none at SS.
+The round's work ended there: no endpoint was left that a further
 round would work on. The clock tree was held in both rounds, so the grade
 keeps the base's tree, and its sign-off keeps ``clock_tree`` in ``[frozen]``.
 
