@@ -91,6 +91,14 @@ rows were filled again. The round took 3 minutes.
     grade round 2: SLVT 10040 of 112591 cells (8.9%)
     [INFO DRT-0199]   Number of violations = 0.
 
+The round stops with an error, and saves no database, where its swaps take
+SLVT over the ceiling of ``eco/grade_settings.tcl``. That guard was run once
+with the ceiling lowered to 5% in a scratch copy, and the round ended with
+exit status 1 after the swaps::
+
+    grade round 2: SLVT 10040 of 112591 cells (8.9%)
+    Error: grade.tcl, 79 grade round 2: SLVT over the ceiling of 5.0%
+
 The repair counts 2,069 failing endpoints in its session with both corners
 and its 15 ps margin, against 1,268 under 0 in the work list. Against the
 base, 176 of the moved cells are also resized: they grew and did not fit in
