@@ -338,5 +338,6 @@ Open items
 The base revision at 1.15 GHz and the ECO revision at 1.2 GHz pass the
 whole sign-off in the run recorded as ``signoff-1``, and the speed grade at
 1.3 GHz passes it with ``signoff/cahir_csir_grade.toml`` in the run recorded
-as ``eco-3``. The grade's power and IR figures above come from that run.
+as ``eco-3``. The run ``signoff-2`` of release 1.1 signed all three off
+again from a clean checkout with the same figures.
 Items that stay open are listed in ``signoff/pending`` with their figures.

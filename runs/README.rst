@@ -148,10 +148,21 @@ one.
      - 0
      - 112,600
      - 14,847
+   * - ``signoff-2``
+     - ``d4a7f80``
+     - ``make release`` from a clean checkout, all three revisions, SIGNOFF PASS three times
+     - +34.5, +16.9 and +17.58
+     - 0
+     - +5.6, +9.45 and +8.02 (FF)
+     - as ``route-6``, ``eco-1`` and ``eco-3``
+     - 0
+     - 112,518, 112,567 and 112,600
+     - 14,837, 14,841 and 14,847
 
 Slacks of the ``eco-1`` row are at the ECO period of 833.3 ps, those of
 ``signoff-1`` at each revision's own period, base first, and those of
-``eco-2`` and ``eco-3`` at the speed grade's 769.2 ps. The ``eco-2`` slacks
+``eco-2`` and ``eco-3`` at the speed grade's 769.2 ps, and ``signoff-2``
+at each revision's own period. The ``eco-2`` slacks
 are the flow's, those of ``eco-3`` sign-off's.
 Slacks of the ``full-pass``, ``eco-1`` and ``signoff-1`` rows are
 sign-off's, the others the flow's own after extraction. The standard-cell area of a flow row counts the taps and

@@ -25,20 +25,18 @@ speed grade in 308, with the rest of their changes resized in place.
 
 ## Status
 
-Release 1.0 is commit `44fd29d` and holds the base and ECO revisions. The run
-`signoff-1` was `make release` from a clean checkout of that commit, with
-`build/` linked to an empty folder: it rebuilt both revisions from the RTL to
-GDS, signed each off (`SIGNOFF PASS`, 29 checks for the base and 30 for the
-ECO revision with `frozen`), read back their views and ran the project's own
-checks with their fault runs (`runs/signoff-1.rst`).
-
-The 1.3 GHz speed grade is rounds 2 and 3 of the same ECO on the 1.2 GHz
-revision's routed database (`runs/eco-2.rst`, `runs/eco-3.rst`). Its whole
-sign-off, `eco-3`, ended `SIGNOFF PASS` with 29 checks at 769.2 ps, and its
-own checks, views and per-round proofs passed. Release 1.1, which holds all
-three, is not made yet: it is one `make release` from a clean checkout,
-recorded as `signoff-2`. Until then the grade's figures come from `eco-3` and
-those of the other two from `signoff-1`.
+Release 1.1 is commit `d4a7f80` and holds all three revisions. The run
+`signoff-2` was `make release` from a clean checkout of that commit, with
+`build/` linked to an empty folder: it rebuilt the three revisions from the
+RTL to GDS, to the same DEFs as the working build, ran the whole sign-off of
+each with the release bars, one after the other, and beside them built and
+read back the views of all three and ran the project's own checks with their
+fault runs. All three sign-off runs ended `SIGNOFF PASS` (29 checks for the
+base, 30 for the ECO revision and 30 for the speed grade), every view set
+read back, and every own check passed and failed on its planted fault as it
+must. The run took 168 minutes, and every figure equalled the table below
+(`runs/signoff-2.rst`). Release 1.0 is commit `44fd29d` (`signoff-1`), with
+the base and ECO revisions.
 
 | target | required | base, 1.15 GHz | ECO, 1.2 GHz | speed grade, 1.3 GHz | run |
 |---|---|---|---|---|---|
@@ -52,7 +50,7 @@ those of the other two from `signoff-1`.
 | Vt mix | SLVT at most 32% | 6.6% of 112,518 cells | 6.9% of 112,567 cells | 9.0% of 112,600 cells | `make check-area`, `make check-eco-area`, `make check-grade-area` |
 | ECO change budget | at most 4% of instances added or moved over all rounds | | 51 of 112,518 (0.05%), 484 resized in place | 308 of 112,518 (0.27%) over rounds 1 to 3, 5,592 resized in place | `make check-eco-count`, `make check-grade-count`, `signoff-1`, `eco-3` (frozen) |
 | ECO equivalence | each round proved against the frozen netlist | | eqcheck and sign-off's `equiv` pass | eqcheck on rounds 2 and 3 and on the final netlist, sign-off's `equiv` pass | `make check-eco-equivalence`, `make check-grade-rounds`, `make check-grade-equivalence`, `signoff-1`, `eco-3` (equiv) |
-| clock tree | clock-pin slew at most 60 ps at TT | met | met, the base's tree | 45.0 ps, the base's tree | `signoff-1`, `eco-3` (clocks, frozen) |
+| clock tree | clock-pin slew at most 60 ps at TT | 43.2 ps | 43.3 ps, the base's tree | 45.0 ps, the base's tree | `signoff-2` (clocks, frozen) |
 | static IR drop | 2% a rail | 1.18% (VDD), 1.17% (VSS) at 275.4 mW | 1.20%, 1.19% at 281.1 mW | 1.24%, 1.23% at 292.4 mW | `signoff-1`, `eco-3` (ir) |
 | routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, 0 router violations | the same | the same | `signoff-1`, `eco-3` (routing) |
 | placed cells | about 80,000 first estimate; corrected to about 112,500 (specification, Sizing) | 112,518 | 112,567 | 112,600 | `signoff-1`, `eco-3` (placement) |
@@ -61,13 +59,13 @@ those of the other two from `signoff-1`.
 | coverage | 90% of lines and branches | 99.85% lines, 99.55% branches | the same RTL | the same RTL | `signoff-1` (coverage) |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | the same RTL | the same RTL | `signoff-1` (mutants) |
 
-Signed off: the base and ECO revisions in release 1.0, and the speed grade
-in `eco-3`, each at its clock, with the locked limits and the die-area goal.
-The ECO took one round for 1.2 GHz (`runs/eco-1.rst`, planned in
-`runs/eco-plan.rst`) and two more for 1.3 GHz, planned from the work list in
-`runs/eco-2.rst`. Neither the clock tree nor any other frozen part changed.
-The pending list `signoff/pending` is empty. The run table is in
-`runs/README.rst`.
+Signed off in release 1.1: all three revisions, each at its clock, with the
+locked limits and the die-area goal. The figures come from `signoff-1` and
+`eco-3`, and `signoff-2` reproduced every one of them. The ECO took one round
+for 1.2 GHz (`runs/eco-1.rst`, planned in `runs/eco-plan.rst`) and two more
+for 1.3 GHz, planned from the work list in `runs/eco-2.rst`. Neither the
+clock tree nor any other frozen part changed. Nothing is open: the pending
+list `signoff/pending` is empty. The run table is in `runs/README.rst`.
 
 The power and IR figures rest on the macros' typical Liberty views with the
 specification's macro power added on top (sign-off's `power.macro_mw`), and
