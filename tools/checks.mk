@@ -23,3 +23,4 @@ EQUIV_BUDGET_SECONDS := 1800
 # ECO netlist against the frozen netlist, register by register, with every input free: golden, candidate, clocks
 eco_equiv_command = $(EQUIV_TOOL) $(1) $(2) --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --paired \
 	$(foreach clock,$(3),--clock $(clock)) --threads $(CHECK_THREADS) --wall $(EQUIV_BUDGET_SECONDS) --report report.json --log proof.log
+EQUIV_ECO_JOB := tools/eqcheck/eco_job.yaml

@@ -32,3 +32,6 @@ equiv_command = $(EQUIV_TOOL) --config $(1)
 
 # simulation with a parameter of the top set
 sim_param_command = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) -G$(4)
+
+# simulation on at most the given threads, its build included: file list, top, seed, threads
+sim_threads_command = $(SIM_TOOL) sim --threads $(4) --build-threads $(4) -f $(1) --top $(2) --seed $(3)
