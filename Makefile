@@ -129,6 +129,8 @@ FORCE:
 
 include eco/eco.mk
 include eco/grade.mk
+include eco/b0.mk
+include eco/b0_bench.mk
 include tests.mk
 include checks.mk
 include views.mk
