@@ -151,9 +151,9 @@ need_files = for file in $(1); do test -f $$file || { echo "FAIL no $$file"; exi
 # instances added, removed, moved and resized against the base, over every round
 ECO_COUNT = python3 checks/eco_count.py --settings flow/settings.tcl --base $(BUILD)/final.def --budget $(ECO_CHANGE_BUDGET)
 
-# an ECO netlist against the frozen netlist
-eco_equivalence = python3 checks/eco_equivalence.py --golden $(BUILD)/final.v --netlist $(1) --work $(2) \
-	--prove "$(call eco_equiv_command,in/golden.v,in/netlist.v,$(EQUIV_CLOCKS))"
+# an ECO netlist against the frozen netlist, or against another golden netlist with some registers' next state left out
+eco_equivalence = python3 checks/eco_equivalence.py --golden $(or $(3),$(BUILD)/final.v) --netlist $(1) --work $(2) \
+	$(if $(4),--cut-registers $(4)) --prove "$(call eco_equiv_command,in/golden.v,in/netlist.v,$(EQUIV_CLOCKS))"
 
 # special nets: every wire, via and shape of the power grid
 ECO_GRID = python3 checks/eco_grid.py --base $(BUILD)/final.def
@@ -165,7 +165,8 @@ ECO_AREA_CHECK := python3 checks/area.py --settings flow/settings.tcl --start $(
 # clock trees at a revision's own period: period, database, corner, mode constraints, report
 eco_clock_check = CORE_PERIOD_PS=$(1) $(call clock_check,$(2),$(3),$(4),$(5))
 
-# own checks of one ECO revision and their fault runs: name, database folder, core period
+# own checks of one ECO revision and their fault runs: name, database folder, core period, and for a functional
+# ECO the golden netlist of its equivalence check and the registers whose next state that check leaves out
 define eco_checks
 .PHONY: checks-$(1) checks-$(1)-faults check-$(1)-count check-$(1)-count-fault \
 	check-$(1)-equivalence check-$(1)-equivalence-fault check-$(1)-grid check-$(1)-grid-fault \
@@ -191,19 +192,19 @@ check-$(1)-count-fault:
 		$(CHECK_DIR)/$(1)/count-fault/result.txt,'^FAIL change budget')
 
 check-$(1)-equivalence:
-	@$$(call need_files,$(BUILD)/final.v $(2)/final.v)
+	@$$(call need_files,$(or $(4),$(BUILD)/final.v) $(2)/final.v)
 	@mkdir -p $(CHECK_DIR)/$(1)/equivalence
-	@$$(call keep_result,$$(call eco_equivalence,$(2)/final.v,$(CHECK_DIR)/$(1)/equivalence),$(CHECK_DIR)/$(1)/equivalence.txt)
+	@$$(call keep_result,$$(call eco_equivalence,$(2)/final.v,$(CHECK_DIR)/$(1)/equivalence,$(4),$(5)),$(CHECK_DIR)/$(1)/equivalence.txt)
 
 # the buffer before m_axis_tvalid turned into an inverter, and the first AND2x2 into an OR2x2
 check-$(1)-equivalence-fault:
-	@$$(call need_files,$(BUILD)/final.v $(2)/final.v)
+	@$$(call need_files,$(or $(4),$(BUILD)/final.v) $(2)/final.v)
 	mkdir -p $(CHECK_DIR)/$(1)/equivalence-fault/inverted $(CHECK_DIR)/$(1)/equivalence-fault/swapped
 	python3 checks/netlist_fault.py --invert-output m_axis_tvalid $(2)/final.v $(CHECK_DIR)/$(1)/equivalence-fault/inverted.v
-	@$$(call expect_failure,$$(call eco_equivalence,$(CHECK_DIR)/$(1)/equivalence-fault/inverted.v,$(CHECK_DIR)/$(1)/equivalence-fault/inverted),\
+	@$$(call expect_failure,$$(call eco_equivalence,$(CHECK_DIR)/$(1)/equivalence-fault/inverted.v,$(CHECK_DIR)/$(1)/equivalence-fault/inverted,$(4),$(5)),\
 		$(CHECK_DIR)/$(1)/equivalence-fault/inverted.txt,'^FAIL .* exit 1 ')
 	python3 checks/netlist_fault.py --swap-gate AND2x2 OR2x2 $(2)/final.v $(CHECK_DIR)/$(1)/equivalence-fault/swapped.v
-	@$$(call expect_failure,$$(call eco_equivalence,$(CHECK_DIR)/$(1)/equivalence-fault/swapped.v,$(CHECK_DIR)/$(1)/equivalence-fault/swapped),\
+	@$$(call expect_failure,$$(call eco_equivalence,$(CHECK_DIR)/$(1)/equivalence-fault/swapped.v,$(CHECK_DIR)/$(1)/equivalence-fault/swapped,$(4),$(5)),\
 		$(CHECK_DIR)/$(1)/equivalence-fault/swapped.txt,'^FAIL .* exit 1 ')
 
 check-$(1)-grid:
@@ -270,6 +271,7 @@ endef
 
 $(eval $(call eco_checks,eco,$(ECO),$(ECO_PERIOD)))
 $(eval $(call eco_checks,grade,$(GRADE),$(GRADE_PERIOD)))
+$(eval $(call eco_checks,b0,$(B0),$(GRADE_PERIOD),$(GRADE)/final.v,$(B0_CHANGED_REGISTERS)))
 
 # every round of the grade on its own against the frozen netlist, for the round records
 GRADE_ROUND_CHECK_DIR := $(CHECK_DIR)/grade/rounds
@@ -285,7 +287,7 @@ $(GRADE_ROUND_CHECK_DIR)/round%.txt: $(GRADE)/round%.odb $(BUILD)/final.v checks
 		status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
 # skew, insertion delay and clock-path slew in every mode at both corners
-check-eco-clocks check-grade-clocks:
+check-eco-clocks check-grade-clocks check-b0-clocks:
 	@$(call need_files,$(clock_database))
 	@mkdir -p $(clock_results)
 	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \

@@ -6,10 +6,12 @@ VIEW_THREADS := 4
 include tools/views.mk
 
 # The base revision runs on the default core period of the constraints, so an exported CORE_PERIOD_PS
-# must not reach its views. The ECO revision and the speed grade run their timing steps at their own periods.
+# must not reach its views. The ECO revision, the speed grade and the B0 stepping run their timing steps at their
+# own periods.
 BASE_VIEW_ENV := env -u CORE_PERIOD_PS
 ECO_VIEW_ENV := env CORE_PERIOD_PS=$(ECO_PERIOD)
 GRADE_VIEW_ENV := env CORE_PERIOD_PS=$(GRADE_PERIOD)
+B0_VIEW_ENV := env CORE_PERIOD_PS=$(GRADE_PERIOD)
 
 # read back one view set: environment, database folder, log
 check_view_set = $(1) BUILD_DIR=$(2) CORNERS="$(VIEW_CORNERS)" MODES="$(VIEW_MODES)" \
@@ -52,6 +54,7 @@ endef
 $(eval $(call view_set,views,$(BUILD),$(BASE_VIEW_ENV)))
 $(eval $(call view_set,views-eco,$(ECO),$(ECO_VIEW_ENV)))
 $(eval $(call view_set,views-grade,$(GRADE),$(GRADE_VIEW_ENV)))
+$(eval $(call view_set,views-b0,$(B0),$(B0_VIEW_ENV)))
 
 # the read-back must fail on a view set whose typical Liberty is cut in half
 VIEWS_FAULT := $(BUILD)/views-fault

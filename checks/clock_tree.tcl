@@ -258,15 +258,35 @@ foreach clock [all_clocks] {
     set worst 0.0
     set worst_pin ""
     set slews [dict create]
+    set macro_pins [dict create]
     foreach pin $tree_pins {
         set slew [get_property $pin slew_max]
         dict set slews [get_full_name $pin] $slew
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+            dict set macro_pins [get_full_name $pin] "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+        }
         if {$slew > $worst} {
             set worst $slew
             set worst_pin [get_full_name $pin]
         }
     }
     say [format "%s: largest slew at a tree pin %.1f ps, at %s (%d pins)" $clock_name $worst $worst_pin [dict size $slews]]
+
+    # macro clock pins by macro and pin, for the integration notes
+    set macro_slews [dict create]
+    dict for {name key} $macro_pins {
+        set slew [dict get $slews $name]
+        if {![dict exists $macro_slews $key] || $slew > [lindex [dict get $macro_slews $key] 0]} {
+            dict set macro_slews $key [list $slew $name [expr {[dict exists $macro_slews $key] ? [lindex [dict get $macro_slews $key] 2] + 1 : 1}]]
+        } else {
+            dict set macro_slews $key [lreplace [dict get $macro_slews $key] 2 2 [expr {[lindex [dict get $macro_slews $key] 2] + 1}]]
+        }
+    }
+    dict for {key value} $macro_slews {
+        lassign $value slew name count
+        say [format "%s: macro clock pins %s, largest slew %.1f ps, at %s (%d pins)" $clock_name $key $slew $name $count]
+    }
 
     set limits {}
     foreach {limit objects} $clock_slew_limits {
