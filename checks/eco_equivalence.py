@@ -81,7 +81,7 @@ def main():
     left_out = f", next state of {len(args.cut_registers)} registers left out" if args.cut_registers else ""
     removed = f", outputs {' '.join(args.remove_ports)} taken off" if args.remove_ports else ""
     print(f"{'PASS' if passed else 'FAIL'} {args.netlist} against {args.golden}: exit {result.returncode} after {seconds:.0f} s, "
-          f"{'held ' + constants if constants else 'no input held'}{removed}{left_out}")
+          f"{'held ' + ' '.join(args.constants) if args.constants else 'no input held'}{removed}{left_out}")
     print("\n".join(lines[-6:]) if lines else "no output")
     return 0 if passed else 1
 

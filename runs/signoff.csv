@@ -14,6 +14,22 @@ cahir_csir,setup_slack_ns,0.034536
 cahir_csir,synth_cells,101322
 cahir_csir,timed_endpoints,52644
 cahir_csir,wire_length_um,890729
+cahir_csir_b0,bench_report_cycles,32107
+cahir_csir_b0,bench_tone_cycles,230
+cahir_csir_b0,cell_area_um2,14847.1
+cahir_csir_b0,core_area_um2,41282.9
+cahir_csir_b0,die_area_um2,43081.9
+cahir_csir_b0,eco_changed_pct,0.274623
+cahir_csir_b0,excepted_endpoints,763
+cahir_csir_b0,exceptions,20
+cahir_csir_b0,hold_slack_ns,0.008017
+cahir_csir_b0,max_delays_ns,12.3317
+cahir_csir_b0,period_ns,0.7692
+cahir_csir_b0,power_mw,292.416
+cahir_csir_b0,setup_slack_ns,0.01758
+cahir_csir_b0,synth_cells,99493
+cahir_csir_b0,timed_endpoints,52644
+cahir_csir_b0,wire_length_um,893241
 cahir_csir_eco,bench_report_cycles,32107
 cahir_csir_eco,bench_tone_cycles,230
 cahir_csir_eco,cell_area_um2,14840.9
