@@ -170,3 +170,45 @@ same way.
        discard the sounding.
      - bench run ``test=grouping`` (996 tones in groups of 16, malformed
        remainders)
+
+Functional review of release 1.1
+--------------------------------
+
+The released RTL was read against the requirements, the specification and
+the interface document, and exercised by the shipped testbench at other
+seeds, by new model cases and by a short extra simulation. One fault was
+shown. It is an erratum of the three released revisions (Cahir-CSIR
+interface, Errata) and is fixed in the B0 stepping by functional ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FR-1
+     - A PHY reset asserted within about two ``core_clk`` cycles of the end
+       of a minimum-length core reset sets EVENTS[2] and, when it is
+       enabled, raises ``irq``, although only the discard count returned to
+       0. The synchronizer of the PHY side's configuration request, which
+       masks the event, was reset to 0 with the lite domain, so the mask was
+       open for the first two ``lite_clk`` cycles after the lite reset.
+     - medium
+     - In the B0 stepping that synchronizer has no reset, like the count's
+       own synchronizers. The released revisions list the erratum with a
+       software workaround.
+     - the directed test in bench run ``test=reset_edges`` of the B0
+       stepping, at every offset from 6 cycles before to 10 after the
+       release in both orders; it fails on the released RTL
+       (``make b0-bench-released``)
+
+The functional review also found the ordinary reports at every codebook and
+both group sizes, last groups of 1 to 16 tones, 1,022 to 1,025 grouped tones,
+back-pressure with ``m_axis_tvalid`` held through every report, the AXI4-Lite
+response timing and same-cycle read and write, reset values and the
+four-phase handshakes consistent with the documents. The discard count's
+Gray crossing can change on consecutive ``phy_clk`` cycles, and its bound is
+derived in the specification (B0 stepping).

@@ -2,13 +2,15 @@ Cahir-CSIR integration notes
 ============================
 
 ``cahir_csir`` is delivered to the chip as one hardened ASAP7 block of
-244.728 x 176.040 um, in three revisions with the same outline, pins, macros
+244.728 x 176.040 um, in four revisions with the same outline, pins, macros
 and power grid. The base revision runs ``core_clk`` at 1.15 GHz. The ECO
 revision runs it at 1.2 GHz and is the base's routed layout after timing ECO
 rounds, so it has the same logic, clock tree and pin positions. The speed
 grade runs it at 1.3 GHz and is the ECO revision's routed layout after two
 further ECO rounds, so it keeps the same logic, clock tree and pin positions
-too. It contains about 112,500 standard cells and 36 SRAM macros, has its
+too. The B0 stepping runs at 1.3 GHz as well and is the speed grade's routed
+layout with one logic fix made by functional ECO (Cahir-CSIR interface,
+Errata), with the same clock tree and pin positions. It contains about 112,500 standard cells and 36 SRAM macros, has its
 signal pins on M4 (west and east edges) and M5 (north and south edges), and
 takes its supplies on M9. The ports, their functions and the register map
 are given in the Cahir-CSIR interface document, and the function in the
@@ -24,26 +26,37 @@ Revisions
      - base
      - ECO
      - speed grade
+     - B0 stepping
    * - ``core_clk`` period
      - 869.5 ps (1.15 GHz)
      - 833.3 ps (1.2 GHz)
+     - 769.2 ps (1.3 GHz)
      - 769.2 ps (1.3 GHz)
    * - ``lite_clk`` period
      - 1,739 ps
      - 1,666.6 ps
      - 1,538.4 ps
+     - 1,538.4 ps
+   * - ID register
+     - 0xC5C1_0001
+     - 0xC5C1_0001
+     - 0xC5C1_0001
+     - 0xC5C1_0002
    * - database
      - ``build/cahir_csir/final.*``
      - ``build/cahir_csir/eco/final.*``
      - ``build/cahir_csir/grade/final.*``
+     - ``build/cahir_csir/b0/final.*``
    * - views
      - ``build/cahir_csir/views/``
      - ``build/cahir_csir/eco/views/``
      - ``build/cahir_csir/grade/views/``
+     - ``build/cahir_csir/b0/views/``
    * - sign-off configuration
      - ``signoff/cahir_csir.toml``
      - ``signoff/cahir_csir_eco.toml``
      - ``signoff/cahir_csir_grade.toml``
+     - ``signoff/cahir_csir_b0.toml``
 
 The ECO revision differs from the base only in cells on its setup paths,
 which run on faster threshold voltage flavours, and in hold buffers on the
@@ -58,8 +71,18 @@ these, 32 are hold buffers and one repairs the slew of a scan enable net that
 had risen after rerouting. SLVT cells make up 9.0% of its 112,600 cells,
 against 6.9% in the ECO revision. Its ``lite_clk`` period is again twice the
 core period, 1,538.4 ps, which is 0.1 ps under the rounded 1,538.5 ps of
-1.3 GHz divided by two. The three revisions can be swapped in the chip
-without a floorplan change.
+1.3 GHz divided by two.
+
+The B0 stepping differs from the speed grade in three cells of the AXI4-Lite
+register block. One inverter was added, and two gates that the fix left
+without a load were turned into an exclusive OR and an OR in their places.
+Ten nets were routed again. Its logic differs in the next state of the two
+stages of one synchronizer and of bits 0 and 1 of the read data, so that it
+reads 0xC5C1_0002 in the ID register and sets no false discard event (the
+interface document's erratum). Its pins, timing at the ports, clock arrivals,
+power and supply current are those of the speed grade to within the rounding
+of the tables below, and its views have the same pins and arcs. The four
+revisions can be swapped in the chip without a floorplan change.
 
 Views
 -----
@@ -67,9 +90,11 @@ Views
 ``make views`` writes every view of the base revision into
 ``build/cahir_csir/views/`` from its final layout database, ``make
 views-eco`` those of the ECO revision into ``build/cahir_csir/eco/views/``,
-and ``make views-grade`` those of the speed grade into
-``build/cahir_csir/grade/views/``. ``make check-views``, ``make
-check-views-eco`` and ``make check-views-grade`` read each set back: the GDS
+``make views-grade`` those of the speed grade into
+``build/cahir_csir/grade/views/``, and ``make views-b0`` those of the B0
+stepping into ``build/cahir_csir/b0/views/``. ``make check-views``, ``make
+check-views-eco``, ``make check-views-grade`` and ``make check-views-b0``
+read each set back: the GDS
 as a complete stream, the abstract's size, signal pins and supply pins, each
 timing model with its pins and with delays that fall from slow to fast, each
 parasitic file on the netlist with no loaded net left out, and each
@@ -137,7 +162,7 @@ Clocks and port budgets
      - pin
      - period in ``func``, base
      - period in ``func``, ECO
-     - period in ``func``, speed grade
+     - period in ``func``, speed grade and B0
      - period in ``shift``
    * - ``core_clk``
      - ``core_clk``, south
@@ -168,7 +193,7 @@ follow the revision:
      - clock
      - input and output delay, max, base
      - input and output delay, max, ECO
-     - input and output delay, max, speed grade
+     - input and output delay, max, speed grade and B0
    * - ``phy_csi_*`` (input)
      - ``phy_clk``
      - 700 ps
@@ -201,14 +226,16 @@ partner register of an interface at the block's pin arrival plus the mean
 arrival of that clock below. Any difference between the two comes out of the
 chip's share of the period, for setup and for hold. The ``lite_clk`` arrival
 is counted from the ``core_clk`` pin, through the divider. ``make views``,
-``make views-eco`` and ``make views-grade`` write the arrivals again for
-every build (``clock_latency_*.rpt`` in each views folder), and those reports
+``make views-eco``, ``make views-grade`` and ``make views-b0`` write the
+arrivals again for every build (``clock_latency_*.rpt`` in each views folder), and those reports
 are the reference. The figures below are those of the base layout of commit
 ``941d425``, of the ECO layout of commit ``65c8aee`` and of the speed grade's
 layout of commit ``3f597bc``, whose trees are the base's. The ECO's arrivals
 are up to 0.4 ps later, from the clock pins of the registers that were
 swapped to SLVT. The speed grade's lie within 0.7 ps of the ECO's, from the
-registers that its rounds resized, swapped or moved.
+registers that its rounds resized, swapped or moved. The B0 stepping's
+arrivals equal the speed grade's at every corner (``make views-b0`` at commit
+``a601a07``), since its patch touched no register's clock.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +256,50 @@ registers that its rounds resized, swapped or moved.
      - 200.0 / 200.4 / 200.9
      - 159.8 / 160.2 / 160.5
      - 138.6 / 138.8 / 139.1
+
+Clock pins of the macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's clock check (``make check-clocks``, ``make check-eco-clocks``,
+``make check-grade-clocks`` and ``make check-b0-clocks``, at commit
+``a601a07``) reads the slew at every pin of the clock trees, at SS and FF
+with extracted parasitics, in both modes. The largest slews of the block lie
+at the macros' clock pins. The table gives the largest of each kind of pin,
+the same in ``func`` and ``shift``. The macros' Liberty views are
+characterized for input transitions from 9 to 227 ps, so every figure lies
+inside their tables. Sign-off's clocks check reads the register clock pins at
+TT, where the largest slew is 43.2 ps in the base, 43.3 ps in the ECO
+revision and 45.0 ps in the speed grade and the B0 stepping, against its bar
+of 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - clock
+     - base, SS / FF (ps)
+     - ECO, SS / FF (ps)
+     - speed grade and B0, SS / FF (ps)
+   * - ``fakeregfile_128x64/rclk``, 24 pins
+     - ``core_clk``
+     - 151.2 / 133.4
+     - 151.1 / 133.4
+     - 151.4 / 133.6
+   * - ``fakeregfile_128x64/wclk``, 24 pins
+     - ``phy_clk``
+     - 128.1 / 111.5
+     - 128.1 / 111.5
+     - 128.4 / 111.7
+   * - ``fakeram_256x64/clk``, 12 pins
+     - ``core_clk``
+     - 101.2 / 84.8
+     - 101.2 / 84.8
+     - 101.2 / 84.8
+
+The largest ``rclk`` slew is at ``bank[0].u_bank.slice[1].u_regfile``, the
+largest ``wclk`` slew at ``bank[7].u_bank.slice[2].u_regfile`` and the
+largest RAM clock slew at ``u_report_buffer.half[1].ram[0].memory``, in every
+revision.
 
 The chip's AXI4-Lite side runs on its own divided clock. The block takes that
 clock's phase on ``s_axil_phase``, which must be high in the ``core_clk``
@@ -293,7 +364,8 @@ The current of each rail is taken from the sign-off power run at the
 workload's power (``power_mw`` over the supply voltage), and its distribution
 over the straps from the sign-off IR run (``ir/VDD.current.csv`` and
 ``ir/VSS.current.csv`` under ``build/cahir_csir/signoff/``,
-``build/cahir_csir/eco/signoff/`` and ``build/cahir_csir/grade/signoff/``).
+``build/cahir_csir/eco/signoff/``, ``build/cahir_csir/grade/signoff/`` and
+``build/cahir_csir/b0/signoff/``).
 The workload runs at each revision's core period, at TT.
 
 .. list-table::
@@ -303,25 +375,31 @@ The workload runs at each revision's core period, at TT.
      - base, 1.15 GHz
      - ECO, 1.2 GHz
      - speed grade, 1.3 GHz
+     - B0 stepping, 1.3 GHz
    * - power on the workload
      - 275.4 mW
      - 281.1 mW
+     - 292.4 mW
      - 292.4 mW
    * - of which macros
      - 253.3 mW
      - 258.2 mW
      - 267.9 mW
+     - 267.9 mW
    * - current a rail at 0.7 V
      - 393 mA
      - 402 mA
+     - 418 mA
      - 418 mA
    * - static IR drop, VDD
      - 1.18%
      - 1.20%
      - 1.24%
+     - 1.24%
    * - static IR drop, VSS
      - 1.17%
      - 1.19%
+     - 1.23%
      - 1.23%
 
 The macros' power is their Liberty power on the workload (157.4 mW in the
@@ -339,5 +417,8 @@ The base revision at 1.15 GHz and the ECO revision at 1.2 GHz pass the
 whole sign-off in the run recorded as ``signoff-1``, and the speed grade at
 1.3 GHz passes it with ``signoff/cahir_csir_grade.toml`` in the run recorded
 as ``eco-3``. The run ``signoff-2`` of release 1.1 signed all three off
-again from a clean checkout with the same figures.
+again from a clean checkout with the same figures. The B0 stepping passes the
+whole sign-off with ``signoff/cahir_csir_b0.toml`` in the run recorded as
+``eco-4``. The three released revisions keep the discard event erratum of
+the interface document, which the B0 stepping fixes.
 Items that stay open are listed in ``signoff/pending`` with their figures.

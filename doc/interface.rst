@@ -154,7 +154,7 @@ Ports
      - 1
      - north
      - ``core_clk``
-          - high in the ``core_clk`` cycle before each rising edge of the chip's
+     - high in the ``core_clk`` cycle before each rising edge of the chip's
        lite clock, so it toggles on every ``core_clk`` cycle
    * - ``irq``
      - out
@@ -300,8 +300,9 @@ Word addresses, 32-bit registers. Reset values apply after ``core_rst_n``.
    * - 0x000
      - ID
      - RO
-     - 0xC5C1_0001
-     - block identifier and revision
+     - 0xC5C1_0002
+     - [31:16] block identifier, 0xC5C1. [15:0] logic revision, as in the
+       table below.
    * - 0x004
      - CONFIG
      - RW
@@ -336,14 +337,14 @@ Word addresses, 32-bit registers. Reset values apply after ``core_rst_n``.
      - DISCARDS
      - RO
      - 0
-          - [7:0] soundings discarded by the PHY side, wrapping. The count
+     - [7:0] soundings discarded by the PHY side, wrapping. The count
        is kept in the PHY domain, so it is cleared by ``phy_rst_n`` and
        not by ``core_rst_n`` alone
    * - 0x01C
      - LANE_CYCLES
      - RO
      - 0
-          - [8:0] longest lane occupancy of one tone in the last started
+     - [8:0] longest lane occupancy of one tone in the last started
        sounding, in ``core_clk`` cycles from load to retire, cleared at
        each start
    * - 0x020
@@ -351,6 +352,23 @@ Word addresses, 32-bit registers. Reset values apply after ``core_rst_n``.
      - RO
      - 0
      - [13:0] report peak P of the last started sounding
+
+The logic revision tells software which logic it runs on. The base, ECO and
+speed grade revisions share one logic and read the same value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - logic revision
+     - revisions
+   * - 0xC5C1_0001
+     - 1
+     - base (1.15 GHz), ECO revision (1.2 GHz) and speed grade (1.3 GHz),
+       releases 1.0 and 1.1
+   * - 0xC5C1_0002
+     - 2
+     - B0 stepping (1.3 GHz), with the discard event erratum fixed
 
 Events are set by one-cycle conditions in the core or PHY domain and held
 until software clears them, so none is missed between ``lite_clk`` edges, and
@@ -368,3 +386,42 @@ running. An access may start in the first ``lite_clk`` cycle after the core
 reset is released, and a beat in the first ``phy_clk`` cycle after the PHY
 reset is released (it is ignored until the PHY side has its configuration
 copy). The specification gives what each reset alone does.
+
+Errata
+------
+
+The errata below are those of logic revision 1. Logic revision 2 (the B0
+stepping) has none.
+
+Discard event after a PHY reset that follows a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In logic revision 1 (ID reads 0xC5C1_0001) the return of the discard count to
+0 at a PHY reset can set EVENTS[2] and, where IRQ_ENABLE[2] is set, raise
+``irq``, although no sounding was discarded. It happens only when
+``phy_rst_n`` is asserted close to the release of ``core_rst_n``: a PHY
+reset asserted from 0 to 2 ``core_clk`` cycles after the core release sets
+the event, and with some phases of ``phy_clk`` against ``core_clk`` so does
+one asserted 1 or 2 cycles before it. A PHY reset that comes earlier or later,
+or no PHY reset, leaves the event clear. DISCARDS reads the right count in
+every case, and the event of a real discard is never lost.
+
+The cause is the synchronizer that carries the PHY side's request for a
+configuration copy into the ``lite_clk`` domain, which masks the event while
+the count returns to 0. It was reset by the core reset to "no request", so
+the mask stayed open for the first two ``lite_clk`` cycles after the core
+reset while the change of the count could already arrive.
+
+Software that resets the PHY side soon after a core reset can remove a false
+event as follows, once STATUS.cfg_synced reads 1 after both releases. It reads
+DISCARDS, and if the count is 0 it writes 4 to EVENTS and reads DISCARDS
+again. A count that is still 0 means that the event was false, and a count
+above 0 means that a sounding was discarded in the meantime, which software
+then handles as a discard event. A driver with IRQ_ENABLE[2] set keeps that
+enable clear until it has done so.
+
+The B0 stepping (logic revision 2) removes the reset of that synchronizer, so
+that it follows the request at all times, as the count's own synchronizers
+do. The specification (B0 stepping) gives the reason that no real discard is
+masked.
+

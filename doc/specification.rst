@@ -14,8 +14,9 @@ AXI4-Lite.
 
 The design is one flat level, ``cahir_csir``, in ASAP7. The base revision is
 closed at 1.15 GHz, the ECO revision at 1.2 GHz and the speed grade at
-1.3 GHz. Ports and registers are
-specified in the Cahir-CSIR interface document.
+1.3 GHz. The B0 stepping is the speed grade with one logic fix made by
+functional ECO. Ports and registers are specified in the Cahir-CSIR
+interface document.
 
 Data flow
 ---------
@@ -1121,3 +1122,75 @@ rounds so far change no cell of the clock tree, so its sign-off keeps the
 clock tree frozen as the ECO revision's does. Each round is made by script
 from the timing of the round before, proved equal to the frozen base netlist,
 and judged on its extracted routed database.
+
+B0 stepping
+-----------
+
+The B0 stepping is the speed grade's routed layout with a functional fix of
+the discard event erratum (Cahir-CSIR interface, Errata). It runs at the
+grade's 769.2 ps and reads logic revision 2 in the ID register. Its RTL and
+testbench are the released ones with a patch applied to a copy, so the three
+released revisions still build from the released RTL.
+
+Discard count crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The PHY side counts discarded soundings in an 8-bit register and sends the
+count to the ``lite_clk`` domain as a Gray code, one two-stage synchronizer a
+bit. The lite side compares the synchronized code with its value one cycle
+earlier, and a change sets EVENTS[2] unless it is masked. DISCARDS reads the
+synchronized code converted back to binary.
+
+The count changes at most once a ``phy_clk`` cycle, and then by one, so one
+bit of the code changes. Every bit's path into its first synchronizer stage
+is held to one ``core_clk`` period (869.5 ps in the base, 769.2 ps in the
+speed grade and the B0 stepping) by the crossing constraints, with clock
+latency left out. That bound is below the 1,562.5 ps ``phy_clk`` period, so
+the bit of one change has arrived before the next change is launched, and at
+most one bit is in flight when a ``lite_clk`` edge samples the code. The
+sampled code is therefore either the old count or the new one, also when the
+count changes on consecutive ``phy_clk`` cycles. Since ``lite_clk`` can be
+slower than ``phy_clk`` (1,739 ps in the base), two changes can fall between
+two samples, and the lite side then sees the count step by two and sets the
+event once.
+
+A PHY reset returns the count to 0 in one step, which can change several
+bits. It also raises the PHY side's request for a configuration copy on the
+same ``phy_clk`` edge, and that request crosses into the lite domain through
+a two-stage synchronizer of its own. The event is masked while the
+synchronized request is high. The mask arrives within one ``lite_clk`` cycle
+of the count's change, because both leave the PHY side on one edge under the
+same bound, and the change sets the event one cycle after it is sampled. A
+DISCARDS read in the two ``lite_clk`` cycles around the return to 0 can give
+a value that is neither the old count nor 0, and every later read gives 0.
+
+The fix
+~~~~~~~
+
+In logic revision 1 the synchronizer of the request was reset with the lite
+domain and held "no request" through a core reset and for two ``lite_clk``
+cycles after it. A return to 0 that reached the lite side in that window set
+the event (the erratum). The B0 stepping removes that reset, so the
+synchronizer follows the request at all times, as the count's synchronizers
+do, and the mask arrives with the change after a core reset as it does
+otherwise. The request path is otherwise unchanged: after a core reset the
+lite side starts a configuration transfer anyway, so the configuration
+handshake and STATUS.cfg_synced behave as before.
+
+The fix can mask no real discard. The mask is high only while the PHY side
+asks for a configuration copy, which it does from its own reset until it has
+taken one. In that time it holds no configuration, so it accepts no sop, and
+every discard reason (a refused sop while the banks are owned, a second sop,
+more than 1,024 grouped tones, a malformed last group) needs either an
+accepted sounding or a configuration. The count therefore changes under the
+mask only by the PHY reset's return to 0. A discard just before a PHY reset
+and the return to 0 that follows it are masked together, in both logic
+revisions, and DISCARDS reads 0 after that reset as the interface document
+states.
+
+The fix changes the next state of the two synchronizer stages and of bits 0
+and 1 of the read data register, which returns the ID. The ECO adds one
+inverter, turns two gates of the old logic into an exclusive OR and an OR in
+their places, and routes the nets that changed. Outline, ports, pins and
+their order, macros, power grid and clock tree stay as in the speed grade.
+
