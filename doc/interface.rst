@@ -400,10 +400,10 @@ In logic revision 1 (ID reads 0xC5C1_0001) the return of the discard count to
 0 at a PHY reset can set EVENTS[2] and, where IRQ_ENABLE[2] is set, raise
 ``irq``, although no sounding was discarded. It happens only when
 ``phy_rst_n`` is asserted close to the release of ``core_rst_n``: a PHY
-reset asserted from 0 to 2 ``core_clk`` cycles after the core release sets
-the event, and with some phases of ``phy_clk`` against ``core_clk`` so does
-one asserted 1 or 2 cycles before it. A PHY reset that comes earlier or later,
-or no PHY reset, leaves the event clear. DISCARDS reads the right count in
+reset asserted from about 2 ``core_clk`` cycles before to 2 cycles after the
+core release can set the event, depending on the phase of ``phy_clk`` against
+``core_clk``. A PHY reset that comes earlier or later, or no PHY reset,
+leaves the event clear. DISCARDS reads the right count in
 every case, and the event of a real discard is never lost.
 
 The cause is the synchronizer that carries the PHY side's request for a
