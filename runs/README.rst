@@ -158,14 +158,24 @@ one.
      - 0
      - 112,518, 112,567 and 112,600
      - 14,837, 14,841 and 14,847
+   * - ``eco-4``
+     - ``2df62c1``
+     - B0 stepping: functional ECO patch on the speed grade's routed database and whole sign-off at 769.2 ps, SIGNOFF PASS
+     - +17.58
+     - 0
+     - +8.02 (FF)
+     - none printed by the incremental global route of 10 nets
+     - 0
+     - 112,601
+     - 14,847
 
 Slacks of the ``eco-1`` row are at the ECO period of 833.3 ps, those of
 ``signoff-1`` at each revision's own period, base first, and those of
 ``eco-2`` and ``eco-3`` at the speed grade's 769.2 ps, and ``signoff-2``
-at each revision's own period. The ``eco-2`` slacks
+at each revision's own period, and ``eco-4`` at 769.2 ps. The ``eco-2`` slacks
 are the flow's, those of ``eco-3`` sign-off's.
-Slacks of the ``full-pass``, ``eco-1`` and ``signoff-1`` rows are
-sign-off's, the others the flow's own after extraction. The standard-cell area of a flow row counts the taps and
+Slacks of the ``full-pass``, ``eco-1``, ``signoff-1`` and ``eco-4`` rows
+are sign-off's, the others the flow's own after extraction. The standard-cell area of a flow row counts the taps and
 leaves out fill, while sign-off's cell area in the ``full-pass`` rows leaves
 out the taps as well (77.5 um2 on every layout since ``db7e2b0``).
 

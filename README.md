@@ -8,25 +8,39 @@ quantizes the phi and psi angles, scales the singular values, and sends the
 compressed beamforming report and the sensing measurement report to the MAC
 over AXI4-Stream. It is one flat ASAP7 block, `cahir_csir`, with 24 two-clock
 regfile macros for the raw CSI and 12 single-port RAMs for the ping-pong
-report buffer. It comes in three revisions with the same logic, outline,
-pins, macros, power grid and clock tree: the base revision at 1.15 GHz, the
-ECO revision at 1.2 GHz, which is the routed base after one timing ECO round,
-and the 1.3 GHz speed grade, which is the ECO revision after rounds 2 and 3
-of the same ECO.
+report buffer. It comes in three released revisions with the same logic,
+outline, pins, macros, power grid and clock tree: the base revision at
+1.15 GHz, the ECO revision at 1.2 GHz, which is the routed base after one
+timing ECO round, and the 1.3 GHz speed grade, which is the ECO revision after
+rounds 2 and 3 of the same ECO. The B0 stepping is the speed grade with one
+logic fix, made by a functional ECO on its routed database, and reads logic
+revision 2 in its ID register.
 
 ![routed layout](doc/images/routed.png)
 
 The routed layout of the base revision (picture made by
 `flow/routed_picture.tcl`, power straps hidden): regfile rows along the north
 and south edges, the report RAM column in the east, and the lanes between
-them. The ECO revision differs from it in 51 added or moved cells and the
-speed grade in 308, with the rest of their changes resized in place.
+them. The ECO revision differs from it in 51 added or moved cells, the
+speed grade in 308 and the B0 stepping in 309, with the rest of their changes
+resized in place.
 `doc/images/placed.png` shows the placed cells alone.
 
 ## Status
 
-Release 1.1 is commit `d4a7f80` and holds all three revisions. The run
-`signoff-2` was `make release` from a clean checkout of that commit, with
+The B0 stepping is signed off at 769.2 ps: its whole sign-off on the files of
+commit `2df62c1` ended `SIGNOFF PASS` with 29 checks, with the patched testbench,
+whose directed test of the discard event erratum fails on the released RTL
+and passes on the fixed one, and with the ECO netlist proved equal both to
+the fixed RTL's synthesis and to the grade's netlist outside the four changed
+registers (`runs/eco-4.rst`). The erratum (interface document, Errata) stays
+open in the three released revisions, which keep logic revision 1, and is
+closed in the B0 stepping. Release 1.2, which is to hold all four revisions,
+is not made yet: it needs one `make release` from a clean checkout, which has
+not been run.
+
+Release 1.1 is commit `d4a7f80` and holds the three released revisions. The
+run `signoff-2` was `make release` from a clean checkout of that commit, with
 `build/` linked to an empty folder: it rebuilt the three revisions from the
 RTL to GDS, to the same DEFs as the working build, ran the whole sign-off of
 each with the release bars, one after the other, and beside them built and
@@ -34,38 +48,51 @@ read back the views of all three and ran the project's own checks with their
 fault runs. All three sign-off runs ended `SIGNOFF PASS` (29 checks for the
 base, 30 for the ECO revision and 30 for the speed grade), every view set
 read back, and every own check passed and failed on its planted fault as it
-must. The run took 168 minutes, and every figure equalled the table below
-(`runs/signoff-2.rst`). Release 1.0 is commit `44fd29d` (`signoff-1`), with
-the base and ECO revisions.
+must. The run took 168 minutes, and every figure of the three released
+revisions equalled the table below (`runs/signoff-2.rst`). Release 1.0 is
+commit `44fd29d` (`signoff-1`), with the base and ECO revisions.
 
-| target | required | base, 1.15 GHz | ECO, 1.2 GHz | speed grade, 1.3 GHz | run |
-|---|---|---|---|---|---|
-| `core_clk` setup at SS with 5% OCV and 20 ps uncertainty | 869.5 ps base, 833.3 ps ECO, 769.2 ps grade | +34.5 ps | +16.9 ps | +17.6 ps | `signoff-1`, `eco-3` (slack) |
-| hold at SS and FF, both modes | 8 ps uncertainty | +17.2 ps (SS), +5.6 ps (FF) | +24.6 ps (SS), +9.45 ps (FF) | +23.7 ps (SS), +8.0 ps (FF) | `signoff-1`, `eco-3` (slack) |
-| PHY CSI input, west | 700 ps input delay | met | met | met | `signoff-1`, `eco-3` (sdc, slack) |
-| AXI4-Stream, east | 45% of the core period in and out | 391.3 ps, met | 375.0 ps, met | 346.1 ps, met | `signoff-1`, `eco-3` (sdc, slack) |
-| AXI4-Lite and `irq`, north | 55% of the `lite_clk` period | 956.5 ps, met | 916.6 ps, met | 846.1 ps, met | `signoff-1`, `eco-3` (sdc, slack) |
-| outline | 1.4:1, long side east-west, die area at most 43,100 um2 | 240.408 x 171.720 um core, 43,082 um2 die | the same | the same | `signoff-1`, `eco-3` (goals), `make check-floorplan` |
-| starting utilization | 66% | 65.83% | the base's | the base's | `make check-area` |
-| Vt mix | SLVT at most 32% | 6.6% of 112,518 cells | 6.9% of 112,567 cells | 9.0% of 112,600 cells | `make check-area`, `make check-eco-area`, `make check-grade-area` |
-| ECO change budget | at most 4% of instances added or moved over all rounds | | 51 of 112,518 (0.05%), 484 resized in place | 308 of 112,518 (0.27%) over rounds 1 to 3, 5,592 resized in place | `make check-eco-count`, `make check-grade-count`, `signoff-1`, `eco-3` (frozen) |
-| ECO equivalence | each round proved against the frozen netlist | | eqcheck and sign-off's `equiv` pass | eqcheck on rounds 2 and 3 and on the final netlist, sign-off's `equiv` pass | `make check-eco-equivalence`, `make check-grade-rounds`, `make check-grade-equivalence`, `signoff-1`, `eco-3` (equiv) |
-| clock tree | clock-pin slew at most 60 ps at TT | 43.2 ps | 43.3 ps, the base's tree | 45.0 ps, the base's tree | `signoff-2` (clocks, frozen) |
-| static IR drop | 2% a rail | 1.18% (VDD), 1.17% (VSS) at 275.4 mW | 1.20%, 1.19% at 281.1 mW | 1.24%, 1.23% at 292.4 mW | `signoff-1`, `eco-3` (ir) |
-| routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, 0 router violations | the same | the same | `signoff-1`, `eco-3` (routing) |
-| placed cells | about 80,000 first estimate; corrected to about 112,500 (specification, Sizing) | 112,518 | 112,567 | 112,600 | `signoff-1`, `eco-3` (placement) |
-| report time, 996 grouped tones at (9,7) | at most 32,500 cycles | 32,107 | 32,107 | 32,107 | `signoff-1`, `eco-3` (bench) |
-| lane occupancy a tone | at most 256 cycles | 230 | 230 | 230 | `signoff-1`, `eco-3` (bench) |
-| coverage | 90% of lines and branches | 99.85% lines, 99.55% branches | the same RTL | the same RTL | `signoff-1` (coverage) |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | the same RTL | the same RTL | `signoff-1` (mutants) |
+| target | required | base, 1.15 GHz | ECO, 1.2 GHz | speed grade, 1.3 GHz | B0 stepping, 1.3 GHz | run |
+|---|---|---|---|---|---|---|
+| `core_clk` setup at SS with 5% OCV and 20 ps uncertainty | 869.5 ps base, 833.3 ps ECO, 769.2 ps grade and B0 | +34.5 ps | +16.9 ps | +17.6 ps | +17.6 ps | `signoff-1`, `eco-3`, `eco-4` (slack) |
+| hold at SS and FF, both modes | 8 ps uncertainty | +17.2 ps (SS), +5.6 ps (FF) | +24.6 ps (SS), +9.45 ps (FF) | +23.7 ps (SS), +8.0 ps (FF) | +23.7 ps (SS), +8.0 ps (FF) | `signoff-1`, `eco-3`, `eco-4` (slack) |
+| PHY CSI input, west | 700 ps input delay | met | met | met | met | `signoff-1`, `eco-3`, `eco-4` (sdc, slack) |
+| AXI4-Stream, east | 45% of the core period in and out | 391.3 ps, met | 375.0 ps, met | 346.1 ps, met | 346.1 ps, met | `signoff-1`, `eco-3`, `eco-4` (sdc, slack) |
+| AXI4-Lite and `irq`, north | 55% of the `lite_clk` period | 956.5 ps, met | 916.6 ps, met | 846.1 ps, met | 846.1 ps, met | `signoff-1`, `eco-3`, `eco-4` (sdc, slack) |
+| outline | 1.4:1, long side east-west, die area at most 43,100 um2 | 240.408 x 171.720 um core, 43,082 um2 die | the same | the same | the same | `signoff-1`, `eco-3`, `eco-4` (goals), `make check-floorplan` |
+| starting utilization | 66% | 65.83% | the base's | the base's | the base's | `make check-area` |
+| Vt mix | SLVT at most 32% | 6.6% of 112,518 cells | 6.9% of 112,567 cells | 9.0% of 112,600 cells | 9.0% of 112,601 cells | `make check-area`, `make check-eco-area`, `make check-grade-area`, `make check-b0-area` |
+| ECO change budget | at most 4% of instances added or moved over all rounds | | 51 of 112,518 (0.05%), 484 resized in place | 308 of 112,518 (0.27%) over rounds 1 to 3, 5,592 resized in place | 309 of 112,518 (0.27%) over rounds 1 to 3 and the patch, 5,594 resized in place; against the grade 1 added, 2 resized in place | `make check-eco-count`, `make check-grade-count`, `make check-b0-count`, `make check-b0-count-grade`, `signoff-1`, `eco-3`, `eco-4` (frozen) |
+| ECO equivalence | each round proved against the frozen netlist | | eqcheck and sign-off's `equiv` pass | eqcheck on rounds 2 and 3 and on the final netlist, sign-off's `equiv` pass | eqcheck against the fixed RTL's synthesis, and against the grade's netlist with the 4 changed registers' next state left out; sign-off's `equiv` against the fixed synthesis pass | `make check-eco-equivalence`, `make check-grade-rounds`, `make check-grade-equivalence`, `make check-b0-synth-equivalence`, `make check-b0-equivalence`, `signoff-1`, `eco-3`, `eco-4` (equiv) |
+| clock tree | clock-pin slew at most 60 ps at TT | 43.2 ps at TT; largest in the tree 151.2 ps (SS) and 133.4 ps (FF) at a regfile `rclk` on `core_clk`, 128.1 ps (SS) at a regfile `wclk` on `phy_clk` | 43.3 ps at TT, the base's tree; 151.1 ps (SS), 133.4 ps (FF), 128.1 ps (SS) | 45.0 ps at TT, the base's tree; 151.4 ps (SS), 133.6 ps (FF), 128.4 ps (SS) | 45.0 ps at TT, the grade's tree; 151.4 ps (SS), 133.6 ps (FF), 128.4 ps (SS) | `signoff-2`, `eco-4` (clocks at TT, frozen); `make check-clocks`, `check-eco-clocks`, `check-grade-clocks`, `check-b0-clocks` at `a601a07` (SS and FF) |
+| static IR drop | 2% a rail | 1.18% (VDD), 1.17% (VSS) at 275.4 mW | 1.20%, 1.19% at 281.1 mW | 1.24%, 1.23% at 292.4 mW | 1.24%, 1.23% at 292.4 mW | `signoff-1`, `eco-3`, `eco-4` (ir) |
+| routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, 0 router violations | the same | the same | the same | `signoff-1`, `eco-3`, `eco-4` (routing) |
+| placed cells | about 80,000 first estimate; corrected to about 112,500 (specification, Sizing) | 112,518 | 112,567 | 112,600 | 112,601 | `signoff-1`, `eco-3`, `eco-4` (placement) |
+| report time, 996 grouped tones at (9,7) | at most 32,500 cycles | 32,107 | 32,107 | 32,107 | 32,107 | `signoff-1`, `eco-3`, `eco-4` (bench) |
+| lane occupancy a tone | at most 256 cycles | 230 | 230 | 230 | 230 | `signoff-1`, `eco-3`, `eco-4` (bench) |
+| coverage | 90% of lines and branches | 99.85% lines, 99.55% branches | the same RTL | the same RTL | 99.85% lines, 99.55% branches of the fixed RTL | `signoff-1`, `eco-4` (coverage) |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | the same RTL | the same RTL | 29 of 30, 19 of 20 on the fixed RTL; the mutant that undoes the fix is killed | `signoff-1`, `eco-4` (mutants), `make b0-bench-undo` |
+| discard event after a PHY reset | not set by the count's return to 0 (interface document, Registers) | open: set when the PHY reset is asserted near the core release (erratum) | open, the same logic | open, the same logic | closed: the directed test passes, and fails on the released RTL | `eco-4`, `make b0-bench`, `make b0-bench-released` |
+| ID register | the revisions can be told apart | 0xC5C1_0001, logic revision 1 | the same | the same | 0xC5C1_0002, logic revision 2 | `eco-4` (bench) |
 
-Signed off in release 1.1: all three revisions, each at its clock, with the
-locked limits and the die-area goal. The figures come from `signoff-1` and
-`eco-3`, and `signoff-2` reproduced every one of them. The ECO took one round
-for 1.2 GHz (`runs/eco-1.rst`, planned in `runs/eco-plan.rst`) and two more
-for 1.3 GHz, planned from the work list in `runs/eco-2.rst`. Neither the
-clock tree nor any other frozen part changed. Nothing is open: the pending
-list `signoff/pending` is empty. The run table is in `runs/README.rst`.
+Signed off in release 1.1: the three released revisions, each at its clock,
+with the locked limits and the die-area goal. Their figures come from
+`signoff-1` and `eco-3`, and `signoff-2` reproduced every one of them. The
+ECO took one round for 1.2 GHz (`runs/eco-1.rst`, planned in
+`runs/eco-plan.rst`) and two more for 1.3 GHz, planned from the work list in
+`runs/eco-2.rst`. Neither the clock tree nor any other frozen part changed.
+Signed off since: the B0 stepping at 769.2 ps, with the same locked limits,
+in `eco-4` on the files of commit `2df62c1` (`signoff/cahir_csir_b0.toml`), whose figures
+equal the grade's but for one cell and 48 um of wire. Nothing is open: the
+pending list `signoff/pending` is empty. The run table is in
+`runs/README.rst`.
+
+The clock row gives two readings of the clock-pin slew. Sign-off's clocks
+check reads the register clock pins at TT against its 60 ps bar. The
+project's own clock check reads every pin of the tree at SS and FF, macros
+included, and its largest figures lie at the regfiles' clock pins, within the
+macros' characterized input transition of 9 to 227 ps; the integration notes
+give the macro clock pins of each revision.
 
 The power and IR figures rest on the macros' typical Liberty views with the
 specification's macro power added on top (sign-off's `power.macro_mw`), and
@@ -87,7 +114,7 @@ shows them).
 | `tb/`, `tests/cases/` | testbenches and the model's cases |
 | `constraints/` | SDC by mode (`func`, `shift`), by clock and interface |
 | `flow/` | the flow, one Tcl file a stage, the floorplan check and the view scripts |
-| `eco/` | the timing ECO rounds on the routed base database (round 1 for 1.2 GHz, rounds 2 and 3 for the 1.3 GHz speed grade), their settings, make files, work list and power reports |
+| `eco/` | the timing ECO rounds on the routed base database (round 1 for 1.2 GHz, rounds 2 and 3 for the 1.3 GHz speed grade), their settings, make files, work list and power reports; the B0 stepping's RTL and testbench patches (`eco/b0/`), its patch script and round |
 | `checks/` | the project's own checks: scan shift, reset from X, utilization and Vt mix, clock trees, equivalence, and the ECO's change count, equivalence and grid |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
@@ -104,13 +131,19 @@ a clean checkout:
     make gds       # synthesis through routing, repair on the extracted layout, fill and GDS
     make eco       # the 1.2 GHz timing ECO round on the routed base database (make eco-gds for its GDS)
     make grade     # ECO rounds 2 and 3 of the 1.3 GHz speed grade on the 1.2 GHz database (make grade-gds)
+    make b0        # the B0 stepping: the fixed RTL synthesized, the patch read from it, and the patch on the
+                   # grade's routed database (make b0-gds for its GDS)
+    make b0-bench  # the patched testbench on the fixed RTL (b0-bench-released: its directed test fails on
+                   # the released RTL; b0-bench-undo: it fails with the fix undone)
+    make check-b0-synth-equivalence  # the B0 netlist against the fixed RTL's synthesis
+    make check-b0-equivalence        # the B0 netlist against the grade's, the changed registers left out
     make grade-plan    # the grade's work list from the 1.2 GHz revision at 769.2 ps
     make grade-result  # what each round of the grade left, grouped as the work list
     make grade-power   # power of the 1.2 GHz revision and of each round at 769.2 ps, default activity
     make check-grade-rounds  # each round's netlist proved equal to the frozen base netlist
     make views     # hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode
-    make views-eco # the same for the ECO revision (make views-grade for the speed grade)
-    make signoff   # all three revisions to GDS, the whole sign-off of each, the views and the project's own
+    make views-eco # the same for the ECO revision (make views-grade, make views-b0 for the others)
+    make signoff   # all four revisions to GDS, the whole sign-off of each, the views and the project's own
                    # checks with their fault runs
     make release   # make signoff with the release bars on every sign-off run
 
