@@ -296,28 +296,46 @@ check-eco-clocks check-grade-clocks check-b0-clocks:
 		cat $(clock_results)/$$mode-$$corner.txt || status=1; \
 	done; done; exit $$status
 
-# all three revisions: the whole sign-off of each, one after the other, and beside them the hand-off views and
-# the project's own checks with their fault runs; a failure of any of them fails. The sign-off runs never go side
-# by side, because one of them can take up to 36 GB.
+# all four revisions: the whole sign-off of each and, beside them, the hand-off views and the project's own checks
+# with their fault runs, the stepping's testbench runs included; a failure of any of them fails. SIGNOFF_AT_ONCE
+# sign-off runs go side by side, each with SIGNOFF_JOBS jobs, in the order base, ECO, grade, B0. One whole run
+# peaked at 23.2 GB with 4 jobs and at 20.0 GB with 2, so two side by side and the own checks would leave too
+# little of 47 GB, and the runs go one after another.
 SIGNOFF_JOBS := 4
+SIGNOFF_AT_ONCE := 1
 SIGNOFF_FLAGS :=
 SIGNOFF_FLAGS_BASE = $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_ECO = $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_GRADE = $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_B0 = $(SIGNOFF_FLAGS)
 OWN_CHECKS := views check-views check-views-fault views-eco check-views-eco views-grade check-views-grade \
-	checks checks-faults checks-eco checks-eco-faults checks-grade checks-grade-faults
+	views-b0 check-views-b0 checks checks-faults checks-eco checks-eco-faults checks-grade checks-grade-faults \
+	checks-b0 checks-b0-faults check-b0-count-grade check-b0-synth-equivalence check-b0-synth-equivalence-fault \
+	check-b0-equivalence-cut-fault b0-bench b0-bench-released b0-bench-undo
+
+# configuration, flags and output folder of each run
+SIGNOFF_RUNS = $(TOP).toml:$(SIGNOFF_FLAGS_BASE):$(BUILD)/signoff $(TOP)_eco.toml:$(SIGNOFF_FLAGS_ECO):$(ECO)/signoff \
+	$(TOP)_grade.toml:$(SIGNOFF_FLAGS_GRADE):$(GRADE)/signoff $(TOP)_b0.toml:$(SIGNOFF_FLAGS_B0):$(B0)/signoff
 
 .PHONY: signoff release
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.png $(ECO)/final.gds $(ECO)/final.png $(GRADE)/final.gds $(GRADE)/final.png
+signoff: $(BUILD)/final.gds $(BUILD)/final.png $(ECO)/final.gds $(ECO)/final.png $(GRADE)/final.gds $(GRADE)/final.png \
+	$(B0)/final.gds $(B0)/final.png $(B0_SYNTH)/synth.v
 	@status=0; \
 	$(MAKE) -k $(OWN_CHECKS) > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_BASE) --out $(BUILD)/signoff || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_ECO) --out $(ECO)/signoff || status=1; \
-	signoff run signoff/$(TOP)_grade.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_GRADE) --out $(GRADE)/signoff || status=1; \
+	running=""; \
+	for run in $(SIGNOFF_RUNS); do \
+		config=$${run%%:*}; rest=$${run#*:}; flags=$${rest%%:*}; out=$${rest#*:}; \
+		signoff run signoff/$$config -j $(SIGNOFF_JOBS) $$flags --out $$out > $$out.log 2>&1 & running="$$running $$!"; \
+		if [ $$(echo $$running | wc -w) -ge $(SIGNOFF_AT_ONCE) ]; then \
+			for pid in $$running; do wait $$pid || status=1; done; running=""; \
+		fi; \
+	done; \
+	for pid in $$running; do wait $$pid || status=1; done; \
+	for run in $(SIGNOFF_RUNS); do out=$${run##*:}; cat $$out.log; done; \
 	wait $$own || status=1; \
 	cat $(BUILD)/logs/own_checks.log; \
-	if [ $$status -eq 0 ]; then echo "make signoff: all three revisions and the own checks pass"; \
+	if [ $$status -eq 0 ]; then echo "make signoff: all four revisions and the own checks pass"; \
 	else echo "make signoff: a sign-off run or an own check failed"; fi; \
 	exit $$status
 
