@@ -206,6 +206,37 @@ logic, all as in the released revisions. ``frozen`` found ports, clock tree,
 pins, pin order and outline unchanged against the grade, and ``make
 check-b0-grid`` every wire, via and shape of the power grid as in the base.
 
+Time and memory of one whole sign-off
+-------------------------------------
+
+The same configuration on the same layout ran twice more, each alone on the
+machine (15 cores, 47 GB), with its own output folder and without
+``--record``. Memory is that of the run's own processes, sampled every 5 s.
+Both runs ended ``SIGNOFF PASS`` with 30 checks, ``record`` among them with
+its 18 items within 2% of the figures that the first run wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - jobs
+     - time
+     - memory peak
+   * - 2
+     - 94 min (5,630 s)
+     - 20.0 GB
+   * - 4
+     - 46 min (2,755 s)
+     - 23.2 GB
+
+At 2 jobs the peak falls by only 3.2 GB, so two runs side by side would
+take about 40 GB, and the views and own checks that ``make signoff`` runs
+beside them took about 4 GB in ``signoff-2`` (26.1 GB in use with one run of
+22.1 GB). That leaves about 3 GB of the 47 GB, which is no room to spare, and
+two runs at 2 jobs would save little time over one at 4. ``make signoff``
+therefore runs the four sign-offs one after another at 4 jobs
+(``SIGNOFF_AT_ONCE = 1``), about 3 hours and 5 minutes of sign-off at this
+machine's speed after the builds.
+
 Before and after
 ----------------
 

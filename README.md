@@ -37,7 +37,10 @@ registers (`runs/eco-4.rst`). The erratum (interface document, Errata) stays
 open in the three released revisions, which keep logic revision 1, and is
 closed in the B0 stepping. Release 1.2, which is to hold all four revisions,
 is not made yet: it needs one `make release` from a clean checkout, which has
-not been run.
+not been run. One whole sign-off of the stepping took 46 minutes with 4 jobs
+(peak 23.2 GB) and 94 minutes with 2 (20.0 GB), so `make signoff` runs the
+four one after another, since two side by side and the own checks beside
+them would leave too little of the machine's 47 GB (`runs/eco-4.rst`).
 
 Release 1.1 is commit `d4a7f80` and holds the three released revisions. The
 run `signoff-2` was `make release` from a clean checkout of that commit, with
@@ -143,8 +146,8 @@ a clean checkout:
     make check-grade-rounds  # each round's netlist proved equal to the frozen base netlist
     make views     # hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode
     make views-eco # the same for the ECO revision (make views-grade, make views-b0 for the others)
-    make signoff   # all four revisions to GDS, the whole sign-off of each, the views and the project's own
-                   # checks with their fault runs
+    make signoff   # all four revisions to GDS, the whole sign-off of each one after another, the views and
+                   # the project's own checks with their fault runs
     make release   # make signoff with the release bars on every sign-off run
 
 Results go under `build/`, which holds nothing committed. The flow runs on 8
