@@ -419,6 +419,8 @@ whole sign-off in the run recorded as ``signoff-1``, and the speed grade at
 as ``eco-3``. The run ``signoff-2`` of release 1.1 signed all three off
 again from a clean checkout with the same figures. The B0 stepping passes the
 whole sign-off with ``signoff/cahir_csir_b0.toml`` in the run recorded as
-``eco-4``. The three released revisions keep the discard event erratum of
-the interface document, which the B0 stepping fixes.
+``eco-4``. The run ``signoff-3`` of release 1.2 signed all four off again
+from a clean checkout with the same figures. The three released revisions
+keep the discard event erratum of the interface document, which the B0
+stepping fixes.
 Items that stay open are listed in ``signoff/pending`` with their figures.

@@ -168,13 +168,24 @@ one.
      - 0
      - 112,601
      - 14,847
+   * - ``signoff-3``
+     - ``f467d2f``
+     - ``make release`` from a clean checkout, all four revisions, SIGNOFF PASS four times
+     - +34.5, +16.9, +17.58 and +17.58
+     - 0
+     - +5.6, +9.45, +8.02 and +8.02 (FF)
+     - as ``route-6``, ``eco-1``, ``eco-3`` and ``eco-4``
+     - 0
+     - 112,518, 112,567, 112,600 and 112,601
+     - 14,837, 14,841, 14,847 and 14,847
 
 Slacks of the ``eco-1`` row are at the ECO period of 833.3 ps, those of
 ``signoff-1`` at each revision's own period, base first, and those of
 ``eco-2`` and ``eco-3`` at the speed grade's 769.2 ps, and ``signoff-2``
-at each revision's own period, and ``eco-4`` at 769.2 ps. The ``eco-2`` slacks
+at each revision's own period, and ``eco-4`` at 769.2 ps, and ``signoff-3``
+at each revision's own period, the B0 stepping at 769.2 ps. The ``eco-2`` slacks
 are the flow's, those of ``eco-3`` sign-off's.
-Slacks of the ``full-pass``, ``eco-1``, ``signoff-1`` and ``eco-4`` rows
+Slacks of the ``full-pass``, ``eco-1``, ``signoff-1``, ``signoff-2``, ``eco-4`` and ``signoff-3`` rows
 are sign-off's, the others the flow's own after extraction. The standard-cell area of a flow row counts the taps and
 leaves out fill, while sign-off's cell area in the ``full-pass`` rows leaves
 out the taps as well (77.5 um2 on every layout since ``db7e2b0``).

@@ -35,12 +35,24 @@ and passes on the fixed one, and with the ECO netlist proved equal both to
 the fixed RTL's synthesis and to the grade's netlist outside the four changed
 registers (`runs/eco-4.rst`). The erratum (interface document, Errata) stays
 open in the three released revisions, which keep logic revision 1, and is
-closed in the B0 stepping. Release 1.2, which is to hold all four revisions,
-is not made yet: it needs one `make release` from a clean checkout, which has
-not been run. One whole sign-off of the stepping took 46 minutes with 4 jobs
-(peak 23.2 GB) and 94 minutes with 2 (20.0 GB), so `make signoff` runs the
-four one after another, since two side by side and the own checks beside
-them would leave too little of the machine's 47 GB (`runs/eco-4.rst`).
+closed in the B0 stepping.
+
+Release 1.2 is commit `f467d2f` and holds all four revisions. The run
+`signoff-3` was `make release` from a clean checkout of that commit, with
+`build/` linked to an empty folder: it rebuilt the four revisions from the
+RTL to GDS, to the same DEFs as the working build, ran the whole sign-off of
+each with the release bars, one after the other, and beside them built and
+read back the views of all four, ran the project's own checks with their
+fault runs and the B0 stepping's three testbench runs. All four sign-off runs
+ended `SIGNOFF PASS` (29 checks for the base, 30 for each of the others),
+every view set read back, and every own check passed and failed on its
+planted fault as it must. The run took 192 minutes, its memory in use peaked
+at 23.9 GB of the machine's 47 GB, and every figure of the four revisions
+equalled the table below (`runs/signoff-3.rst`). One whole sign-off of the
+stepping took 46 minutes with 4 jobs (peak 23.2 GB) and 94 minutes with 2
+(20.0 GB), so `make signoff` runs the four one after another, since two side
+by side and the own checks beside them would leave too little of the
+machine's memory (`runs/eco-4.rst`).
 
 Release 1.1 is commit `d4a7f80` and holds the three released revisions. The
 run `signoff-2` was `make release` from a clean checkout of that commit, with
@@ -78,15 +90,17 @@ commit `44fd29d` (`signoff-1`), with the base and ECO revisions.
 | discard event after a PHY reset | not set by the count's return to 0 (interface document, Registers) | open: set when the PHY reset is asserted near the core release (erratum) | open, the same logic | open, the same logic | closed: the directed test passes, and fails on the released RTL | `eco-4`, `make b0-bench`, `make b0-bench-released` |
 | ID register | the revisions can be told apart | 0xC5C1_0001, logic revision 1 | the same | the same | 0xC5C1_0002, logic revision 2 | `eco-4` (bench) |
 
-Signed off in release 1.1: the three released revisions, each at its clock,
-with the locked limits and the die-area goal. Their figures come from
-`signoff-1` and `eco-3`, and `signoff-2` reproduced every one of them. The
+Signed off in release 1.2: the three released revisions and the B0 stepping,
+each at its clock, with the locked limits and the die-area goal. The released
+revisions' figures come from `signoff-1` and `eco-3`, and `signoff-2` (release
+1.1) and `signoff-3` (release 1.2) reproduced every one of them. The
 ECO took one round for 1.2 GHz (`runs/eco-1.rst`, planned in
 `runs/eco-plan.rst`) and two more for 1.3 GHz, planned from the work list in
 `runs/eco-2.rst`. Neither the clock tree nor any other frozen part changed.
-Signed off since: the B0 stepping at 769.2 ps, with the same locked limits,
+The B0 stepping was signed off at 769.2 ps, with the same locked limits,
 in `eco-4` on the files of commit `2df62c1` (`signoff/cahir_csir_b0.toml`), whose figures
-equal the grade's but for one cell and 48 um of wire. Nothing is open: the
+equal the grade's but for one cell and 48 um of wire, and `signoff-3`
+reproduced every one of them. Nothing is open: the
 pending list `signoff/pending` is empty. The run table is in
 `runs/README.rst`.
 
