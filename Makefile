@@ -43,69 +43,76 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/logs/$(1).log; exit $$status; fi
 endef
 
-$(eval $(call inputs_of,synth,$(RTL_LIST) $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk))
-$(eval $(call inputs_of,floorplan,$(BUILD)/synth.v $(FLOW_COMMON) flow/floorplan.tcl))
-$(eval $(call inputs_of,pdn,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl))
-$(eval $(call inputs_of,scan,$(BUILD)/pdn.odb $(FLOW_COMMON) flow/scan.tcl))
-$(eval $(call inputs_of,placed,$(BUILD)/scan.odb $(FLOW_COMMON) flow/place.tcl))
-$(eval $(call inputs_of,cts,$(BUILD)/placed.odb $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl flow/report.tcl))
-$(eval $(call inputs_of,route,$(BUILD)/cts.odb $(FLOW_COMMON) flow/corners.tcl flow/route.tcl flow/report.tcl))
-$(eval $(call inputs_of,route_repair,$(BUILD)/route.odb $(FLOW_COMMON) flow/corners.tcl flow/route_repair.tcl flow/report.tcl))
-$(eval $(call inputs_of,final,$(BUILD)/route_repair.odb $(FLOW_COMMON) flow/final.tcl))
-$(eval $(call inputs_of,gds,$(BUILD)/final.def flow/gds.py))
-
-$(BUILD)/synth.v: $(BUILD)/synth.inputs
-	$(call run_stage,synth,$(call synth_command,constraints/func.sdc,$(RTL_LIST),$@,$(BUILD)/reports))
-
-$(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.inputs
-	$(call run_stage,floorplan,$(call pnr_command,flow/floorplan.tcl))
-
-$(BUILD)/pdn.odb $(BUILD)/pdn.def &: $(BUILD)/pdn.inputs
-	$(call run_stage,pdn,$(call pnr_command,flow/pdn.tcl))
-
-$(BUILD)/scan.odb $(BUILD)/scan.def &: $(BUILD)/scan.inputs
-	$(call run_stage,scan,$(call pnr_command,flow/scan.tcl))
-
-$(BUILD)/placed.odb $(BUILD)/placed.def &: $(BUILD)/placed.inputs
-	$(call run_stage,placed,$(call pnr_command,flow/place.tcl))
-
-# timing of a stage, one corner a session
-stage_report = STAGE=$(1) CORNER=$(2) $(call pnr_command,flow/report.tcl)
-
-$(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.inputs
-	$(call run_stage,cts,$(call pnr_command,flow/cts.tcl))
-	$(call run_stage,cts_slow,$(call stage_report,cts,slow))
-	$(call run_stage,cts_fast,$(call stage_report,cts,fast))
-
-$(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.inputs
-	$(call run_stage,route,$(call pnr_command,flow/route.tcl))
-	$(call run_stage,route_slow,$(call stage_report,route,slow))
-	$(call run_stage,route_fast,$(call stage_report,route,fast))
-
-$(BUILD)/route_repair.odb $(BUILD)/route_repair.def &: $(BUILD)/route_repair.inputs
-	$(call run_stage,route_repair,$(call pnr_command,flow/route_repair.tcl))
-	$(call run_stage,route_repair_slow,$(call stage_report,route_repair,slow))
-	$(call run_stage,route_repair_fast,$(call stage_report,route_repair,fast))
-
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/final.inputs
-	$(call run_stage,final,$(call pnr_command,flow/final.tcl))
-
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram_256x64.lef
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# timing of a stage, one corner a session
+stage_report = STAGE=$(1) CORNER=$(2) $(call pnr_command,flow/report.tcl)
+
+# the stages of one flow: prefix of its stage names, folder, environment of its commands, inputs that every
+# stage adds, file list, sources and constraints of its synthesis
+define flow_stages
+$(eval $(call inputs_of,$(1)synth,$(5) $(6) $(CONSTRAINTS) $(4) tools/synth.tcl tools/tools.mk))
+$(eval $(call inputs_of,$(1)floorplan,$(2)/synth.v $(FLOW_COMMON) $(4) flow/floorplan.tcl))
+$(eval $(call inputs_of,$(1)pdn,$(2)/floorplan.odb $(FLOW_COMMON) $(4) flow/pdn.tcl))
+$(eval $(call inputs_of,$(1)scan,$(2)/pdn.odb $(FLOW_COMMON) $(4) flow/scan.tcl))
+$(eval $(call inputs_of,$(1)placed,$(2)/scan.odb $(FLOW_COMMON) $(4) flow/place.tcl))
+$(eval $(call inputs_of,$(1)cts,$(2)/placed.odb $(FLOW_COMMON) $(4) flow/corners.tcl flow/cts.tcl flow/report.tcl))
+$(eval $(call inputs_of,$(1)route,$(2)/cts.odb $(FLOW_COMMON) $(4) flow/corners.tcl flow/route.tcl flow/report.tcl))
+$(eval $(call inputs_of,$(1)route_repair,$(2)/route.odb $(FLOW_COMMON) $(4) flow/corners.tcl flow/route_repair.tcl flow/report.tcl))
+$(eval $(call inputs_of,$(1)final,$(2)/route_repair.odb $(FLOW_COMMON) $(4) flow/final.tcl))
+$(eval $(call inputs_of,$(1)gds,$(2)/final.def flow/gds.py))
+
+$(2)/synth.v: $(BUILD)/$(1)synth.inputs
+	@mkdir -p $(2)
+	$$(call run_stage,$(1)synth,$(3) $$(call synth_command,$(7),$(5),$$@,$(2)/reports))
+
+$(2)/floorplan.odb $(2)/floorplan.def &: $(BUILD)/$(1)floorplan.inputs
+	$$(call run_stage,$(1)floorplan,$(3) $$(call pnr_command,flow/floorplan.tcl))
+
+$(2)/pdn.odb $(2)/pdn.def &: $(BUILD)/$(1)pdn.inputs
+	$$(call run_stage,$(1)pdn,$(3) $$(call pnr_command,flow/pdn.tcl))
+
+$(2)/scan.odb $(2)/scan.def &: $(BUILD)/$(1)scan.inputs
+	$$(call run_stage,$(1)scan,$(3) $$(call pnr_command,flow/scan.tcl))
+
+$(2)/placed.odb $(2)/placed.def &: $(BUILD)/$(1)placed.inputs
+	$$(call run_stage,$(1)placed,$(3) $$(call pnr_command,flow/place.tcl))
+
+$(2)/cts.odb $(2)/cts.def &: $(BUILD)/$(1)cts.inputs
+	$$(call run_stage,$(1)cts,$(3) $$(call pnr_command,flow/cts.tcl))
+	$$(call run_stage,$(1)cts_slow,$(3) $$(call stage_report,cts,slow))
+	$$(call run_stage,$(1)cts_fast,$(3) $$(call stage_report,cts,fast))
+
+$(2)/route.odb $(2)/route.def &: $(BUILD)/$(1)route.inputs
+	$$(call run_stage,$(1)route,$(3) $$(call pnr_command,flow/route.tcl))
+	$$(call run_stage,$(1)route_slow,$(3) $$(call stage_report,route,slow))
+	$$(call run_stage,$(1)route_fast,$(3) $$(call stage_report,route,fast))
+
+$(2)/route_repair.odb $(2)/route_repair.def &: $(BUILD)/$(1)route_repair.inputs
+	$$(call run_stage,$(1)route_repair,$(3) $$(call pnr_command,flow/route_repair.tcl))
+	$$(call run_stage,$(1)route_repair_slow,$(3) $$(call stage_report,route_repair,slow))
+	$$(call run_stage,$(1)route_repair_fast,$(3) $$(call stage_report,route_repair,fast))
+
+$(2)/final.odb $(2)/final.def $(2)/final.v &: $(BUILD)/$(1)final.inputs
+	$$(call run_stage,$(1)final,$(3) $$(call pnr_command,flow/final.tcl))
+
 # the macros have no drawn layout and stay empty cells
-$(BUILD)/final.gds: $(BUILD)/gds.inputs
-	$(call run_stage,gds,klayout -zz -r flow/gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_LEFS)" \
-		-rd gds="$(CELL_GDS)" -rd empty="fake*" -rd def=$(BUILD)/final.def -rd out=$@)
+$(2)/final.gds: $(BUILD)/$(1)gds.inputs
+	$$(call run_stage,$(1)gds,klayout -zz -r flow/gds.py -rd tech=$$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$$(LAYOUT_LEFS)" \
+		-rd gds="$$(CELL_GDS)" -rd empty="fake*" -rd def=$(2)/final.def -rd out=$$@)
 
-$(BUILD)/final.png: $(BUILD)/final.def flow/routed_picture.tcl
-	BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/routed_picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1
+$(2)/final.png: $(2)/final.def flow/routed_picture.tcl
+	BUILD_DIR=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/routed_picture.tcl > $(BUILD)/logs/$(1)routed_picture.log 2>&1
 
-$(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
-	BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+$(2)/placed.png: $(2)/placed.def flow/picture.tcl
+	BUILD_DIR=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/$(1)picture.log 2>&1
+endef
+
+$(eval $(call flow_stages,,$(BUILD),,,$(RTL_LIST),$(RTL),constraints/func.sdc))
 
 early: $(BUILD)/placed.def
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/placed.def --out $(BUILD)/early
@@ -134,3 +141,4 @@ include eco/b0_bench.mk
 include tests.mk
 include checks.mk
 include views.mk
+include c0.mk

@@ -1,4 +1,8 @@
-source flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 set build_dir $::env(BUILD_DIR)
 set views_dir $build_dir/views
@@ -228,7 +232,7 @@ foreach mode $modes {
     set view_clocks [clock_periods]
     verdict [expr {$status == 0 && [llength $view_clocks]}] "$mode constraints read, clocks $view_clocks[failure $status $message]"
     clear_clocks
-    catch {read_sdc constraints/$mode.sdc}
+    catch {read_sdc [set ${mode}_sdc]}
     set source_clocks [clock_periods]
     verdict [expr {$status == 0 && $view_clocks eq $source_clocks}] "$mode clocks as in the project's constraints, $source_clocks"
 }

@@ -2,7 +2,7 @@ source flow/setup.tcl
 
 read_verilog $build_dir/synth.v
 link_design $design
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -230,6 +230,43 @@ foreach {group edge span patterns} $pin_groups {
     lassign [set $span] begin end
     set_io_pin_constraint -pin_names $ports -region [format "%s:%.3f-%.3f" $edge $begin $end]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_layout eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+    # every pin on the shape and place that the named layout gives it, so that the chip's pin map stays
+    set stream [open $pin_layout]
+    set in_pins 0
+    set shapes {}
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^PINS } $line]} {
+            set in_pins 1
+        } elseif {[regexp {^END PINS} $line]} {
+            break
+        } elseif {$in_pins && [regexp {^\s*- (\S+)} $line -> name]} {
+            lappend shapes $name
+        } elseif {$in_pins && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+            lappend shapes [list $layer $x0 $y0 $x1 $y1]
+        } elseif {$in_pins && [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $line -> x y]} {
+            lappend shapes [list $x $y]
+        }
+    }
+    close $stream
+    set copied 0
+    foreach {name box origin} $shapes {
+        lassign $box layer x0 y0 x1 y1
+        lassign $origin x y
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} {
+            error "pin $name of $pin_layout is not a port"
+        }
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $pin setPlacementStatus PLACED
+        incr copied
+    }
+    if {$copied != [llength [$block getBTerms]]} {
+        error "$copied pins copied from $pin_layout for [llength [$block getBTerms]] ports"
+    }
+}
 
 save_stage floorplan

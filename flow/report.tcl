@@ -7,7 +7,7 @@ read_stage $stage
 define_scenes
 set_wires
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 
 if {$stage eq "cts"} {
     estimate_parasitics -placement

@@ -9,8 +9,8 @@ set_dont_use $dont_use_cells
 # default one, whose constraints go with it
 set ::clock_tree_built 1
 set_mode func
-read_sdc constraints/func.sdc
-read_sdc -mode shift constraints/shift.sdc
+read_sdc $func_sdc
+read_sdc -mode shift $shift_sdc
 define_scenes {func shift}
 
 set report_dir $build_dir/reports

@@ -234,6 +234,10 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
+
+if {$spare_groups} {
+    source flow/spares.tcl
+}
 global_connect
 detailed_placement
 

@@ -35,6 +35,8 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# pins placed by the interface table, or copied from a layout
+set pin_layout {}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -102,3 +104,14 @@ set route_repair_hold_margin 3
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# constraint files of the stages, by mode
+set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+
+# spare cell groups at the scan step: none in the released revisions
+set spare_groups 0
+
+# macro clock buffers: at the tree buffer chosen for the arrival (tree), or at the mouth of the macro's
+# pin channel (mouth)
+set macro_clock_placement tree

@@ -1,4 +1,9 @@
-source flow/settings.tcl
+# a flow variant names its own settings, which read these first
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 set build_dir $::env(BUILD_DIR)
 
@@ -19,9 +24,9 @@ foreach lib $macro_libs {
 
 # stage databases
 proc read_stage {stage} {
-    global build_dir
+    global build_dir func_sdc
     read_db $build_dir/$stage.odb
-    read_sdc constraints/func.sdc
+    read_sdc $func_sdc
 }
 
 proc save_stage {stage} {

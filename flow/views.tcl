@@ -1,4 +1,8 @@
-source flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 set build_dir $::env(BUILD_DIR)
 set views_dir $build_dir/views
@@ -65,7 +69,7 @@ if {$view eq "constraints"} {
 
     # the reference registers of the port budgets are resolved on this layout
     set mode $::env(MODE)
-    read_sdc constraints/$mode.sdc
+    read_sdc [set ${mode}_sdc]
     write_sdc -digits 3 $views_dir/${design}_$mode.sdc
     exit
 }
@@ -79,7 +83,7 @@ read_spef $spef_file
 # The port driver stays out of the model, because write_timing_model would add its delay to every arc.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
