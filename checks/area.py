@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -26,6 +27,22 @@ def utilization(design, cells, settings):
                    if not cells[component[0]]["block"] and not component[0].startswith(("FILLER", "DECAP")))
     free = floorplan.area(core) - blocked
     return standard / free, standard, free
+
+
+def spare_table(designs, cells, settings, pattern):
+    print(f"{'layout':12} {'spares':8} {'cells':>7} {'area um2':>9} {'utilization':>11}")
+    found = []
+    for label, design in designs:
+        spares = [name for name in design["components"] if fnmatch.fnmatchcase(name, pattern)]
+        without = dict(design, components={name: component for name, component in design["components"].items()
+                                           if name not in spares})
+        for state, layout in (("with", design), ("without", without)):
+            share, standard, _ = utilization(layout, cells, settings)
+            count = sum(1 for component in layout["components"].values()
+                        if not cells[component[0]]["block"] and not component[0].startswith(("FILLER", "DECAP")))
+            print(f"{label:12} {state:8} {count:7} {standard / floorplan.DBU ** 2:9.1f} {share:11.4f}")
+        found.append(len(spares))
+    return found
 
 
 def flavours(design, cells):
@@ -70,6 +87,7 @@ def main():
     parser.add_argument("--slvt-target", type=float)
     parser.add_argument("--slvt-ceiling", type=float)
     parser.add_argument("--swap-to-slvt", nargs=3, metavar=("SHARE", "INPUT", "OUTPUT"))
+    parser.add_argument("--spares", metavar="PATTERN", help="instance names of spare cells, to report the figures without them")
     args = parser.parse_args()
 
     if args.swap_to_slvt:
@@ -89,13 +107,22 @@ def main():
         return 1
 
     target = args.utilization_target if args.utilization_target is not None else float(settings["utilization_target"])
-    share, standard, free = utilization(start, cells, settings)
+    # the spares are judged apart, so the logic alone is held to the target
+    logic = start
+    if args.spares:
+        logic = dict(start, components={name: component for name, component in start["components"].items()
+                                        if not fnmatch.fnmatchcase(name, args.spares)})
+    share, standard, free = utilization(logic, cells, settings)
     report.check("utilization at the start of placement", abs(share - target) <= floorplan.TOLERANCE,
-                 f"{share:.4f} ({standard / floorplan.DBU ** 2:.0f} um2 of standard cells over "
+                 f"{share:.4f} ({standard / floorplan.DBU ** 2:.0f} um2 of standard cells{' without spares' if args.spares else ''} over "
                  f"{free / floorplan.DBU ** 2:.0f} um2 of core less macros and keep-outs), target {target} "
                  f"within {floorplan.TOLERANCE}")
     final, standard, _ = utilization(placed, cells, settings)
     print(f"note: {Path(args.placed).name} fills {final:.4f} of the same area ({standard / floorplan.DBU ** 2:.0f} um2, fill excluded)")
+
+    if args.spares:
+        found = spare_table([(Path(args.start).name, start), (Path(args.placed).name, placed)], cells, settings, args.spares)
+        report.check("spare cells found", min(found) > 0, f"{' and '.join(map(str, found))} cells named {args.spares}")
 
     counts, areas, unknown = flavours(placed, cells)
     report.check("threshold voltage of every standard cell known", not unknown,

@@ -257,6 +257,8 @@ def main():
     parser.add_argument("--start")
     parser.add_argument("--placed")
     parser.add_argument("--shift-macro", nargs=4, metavar=("MASTER", "MICRONS", "INPUT", "OUTPUT"))
+    parser.add_argument("--spares", help="instance name pattern of spare cells, left out of the starting utilization")
+    parser.add_argument("--base", help="DEF of a layout whose macro placement must be kept")
     args = parser.parse_args()
 
     if args.shift_macro:
@@ -288,8 +290,15 @@ def main():
     macro_area = sum(area(bbox(component, cells)) for component in macros.values())
     blocked = union_area([bbox(component, cells) for component in macros.values()] + keepouts(start, cells, settings, core))
     standard = sum(area(bbox(component, cells)) for name, component in start["components"].items()
-                   if not cells[component[0]]["block"] and not component[0].startswith(("FILLER", "DECAP")))
+                   if not cells[component[0]]["block"] and not component[0].startswith(("FILLER", "DECAP"))
+                   and not (args.spares and fnmatch.fnmatchcase(name, args.spares)))
     utilization = standard / (area(core) - blocked)
+    if args.spares:
+        spare_area = sum(area(bbox(component, cells)) for name, component in start["components"].items()
+                         if fnmatch.fnmatchcase(name, args.spares))
+        print(f"note: spares {args.spares} hold {spare_area / DBU ** 2:.1f} um2 and are left out of the starting utilization; "
+              f"with them it is {(standard + spare_area) / (area(core) - blocked):.4f}")
+        report.check("spares present", spare_area > 0, f"{spare_area / DBU ** 2:.1f} um2 of cells named {args.spares}")
     target = float(settings["utilization_target"])
     report.check("starting utilization", abs(utilization - target) <= TOLERANCE,
                  f"{utilization:.4f} ({standard / DBU ** 2:.0f} um2 of cells over {(area(core) - blocked) / DBU ** 2:.0f} um2; "
@@ -305,6 +314,13 @@ def main():
                      core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3] and
                      component[3] % 48 == 0,
                      f"{component[1]} {component[4]} at ({component[2] / DBU:.3f}, {component[3] / DBU:.3f})")
+
+    if args.base:
+        kept = read_def(args.base)["components"]
+        moved = [name for name in placed_macros if kept.get(name) != placed_macros[name]]
+        report.check("macros as in the base", bool(placed_macros) and not moved,
+                     f"{len(placed_macros) - len(moved)} of {len(placed_macros)} at the base's place and orientation"
+                     + (f", such as {moved[:3]} moved" if moved else ""))
 
     for group, channel in ((regfiles, settings["regfile_channel"]), (rams, settings["ram_channel"])):
         gap = round(float(channel) * DBU)
