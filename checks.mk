@@ -296,9 +296,9 @@ check-eco-clocks check-grade-clocks check-b0-clocks:
 		cat $(clock_results)/$$mode-$$corner.txt || status=1; \
 	done; done; exit $$status
 
-# all four revisions: the whole sign-off of each and, beside them, the hand-off views and the project's own checks
-# with their fault runs, the stepping's testbench runs included; a failure of any of them fails. SIGNOFF_AT_ONCE
-# sign-off runs go side by side, each with SIGNOFF_JOBS jobs, in the order base, ECO, grade, B0. One whole run
+# every revision: the whole sign-off of each and, beside them, the hand-off views and the project's own checks
+# with their fault runs, the steppings' testbench runs included; a failure of any of them fails. SIGNOFF_AT_ONCE
+# sign-off runs go side by side, each with SIGNOFF_JOBS jobs, in the order base, ECO, grade, B0, C0. One whole run
 # peaked at 23.2 GB with 4 jobs and at 20.0 GB with 2, so two side by side and the own checks would leave too
 # little of 47 GB, and the runs go one after another.
 SIGNOFF_JOBS := 4
@@ -335,7 +335,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.png $(ECO)/final.gds $(ECO)/final.png
 	for run in $(SIGNOFF_RUNS); do out=$${run##*:}; cat $$out.log; done; \
 	wait $$own || status=1; \
 	cat $(BUILD)/logs/own_checks.log; \
-	if [ $$status -eq 0 ]; then echo "make signoff: all four revisions and the own checks pass"; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every revision and the own checks pass"; \
 	else echo "make signoff: a sign-off run or an own check failed"; fi; \
 	exit $$status
 

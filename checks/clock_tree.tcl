@@ -222,6 +222,17 @@ foreach clock [all_clocks] {
             $clock_name [llength $values] $group $low $high [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
             [expr {$high - $low}] $earliest $latest]
     }
+    set means [dict create]
+    foreach group {registers macros} {
+        set values [lmap pair [dict get $arrivals $group] {lindex $pair 0}]
+        if {[llength $values]} {
+            dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+    }
+    if {[dict exists $means registers] && [dict exists $means macros]} {
+        say [format "%s: macros lead their registers by %.1f ps (mean insertion delay %.1f against %.1f ps)" $clock_name \
+            [expr {[dict get $means registers] - [dict get $means macros]}] [dict get $means macros] [dict get $means registers]]
+    }
     if {[info exists clock_max_skew]} {
         say "note: $clock_name: the tree was built for a skew of $clock_max_skew ps (clock_max_skew), not a limit of this check"
     }
@@ -246,13 +257,18 @@ foreach clock [all_clocks] {
                 set driver [[[$inst findITerm B1] getNet] getFirstOutput]
                 while {$driver ne "NULL" && [regexp $tree_kinds [[[$driver getInst] getMaster] getName]]} {
                     set input [[$driver getInst] findITerm A]
-                    lappend tree_pins [sta::db_to_sta_pin $input]
+                    lappend tree_pins [sta::db_to_sta_pin $input] [sta::db_to_sta_pin $driver]
                     set driver [[$input getNet] getFirstOutput]
                 }
             }
         }
         foreach input $inputs {
             lappend tree_pins [sta::db_to_sta_pin [$inst findITerm $input]]
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend tree_pins [sta::db_to_sta_pin $iterm]
+            }
         }
     }
     set worst 0.0
@@ -303,6 +319,30 @@ foreach clock [all_clocks] {
     set over [dict keys [dict filter $slews script {pin slew} {expr {$slew > $limit}}]]
     verdict [expr {![llength $over]}] [format "%s: clock-path slew within %.1f ps at %d pins (%d over%s)" \
         $clock_name $limit [dict size $slews] [llength $over] [expr {[llength $over] ? ", such as [lrange $over 0 2]" : ""}]]
+}
+
+# setup into the macro inputs at the slow corner, hold at the fast one
+set check [dict get {slow setup fast hold} $corner]
+set worst {}
+set timed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [sta::db_to_sta_pin $iterm]
+        if {[get_property $pin is_clock]} continue
+        set slack [get_property $pin [dict get {setup slack_max hold slack_min} $check]]
+        if {![string is double -strict $slack] || abs($slack) > 1e9} continue
+        incr timed
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name $pin]]
+        }
+    }
+}
+if {[llength $worst]} {
+    say [format "macro inputs: worst %s slack %.1f ps, at %s (%d pins timed)" $check {*}$worst $timed]
+} else {
+    verdict 0 "macro inputs: no input pin of a macro is timed for $check"
 }
 
 say "[expr {$failed ? {FAIL} : {PASS}}]: $failed failed"
