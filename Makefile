@@ -53,7 +53,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 stage_report = STAGE=$(1) CORNER=$(2) $(call pnr_command,flow/report.tcl)
 
 # the stages of one flow: prefix of its stage names, folder, environment of its commands, inputs that every
-# stage adds, file list, sources and constraints of its synthesis
+# stage adds, file list, sources and constraints of its synthesis, and the routed stage that fill starts from
 define flow_stages
 $(eval $(call inputs_of,$(1)synth,$(5) $(6) $(CONSTRAINTS) $(4) tools/synth.tcl tools/tools.mk))
 $(eval $(call inputs_of,$(1)floorplan,$(2)/synth.v $(FLOW_COMMON) $(4) flow/floorplan.tcl))
@@ -63,7 +63,7 @@ $(eval $(call inputs_of,$(1)placed,$(2)/scan.odb $(FLOW_COMMON) $(4) flow/place.
 $(eval $(call inputs_of,$(1)cts,$(2)/placed.odb $(FLOW_COMMON) $(4) flow/corners.tcl flow/cts.tcl flow/report.tcl))
 $(eval $(call inputs_of,$(1)route,$(2)/cts.odb $(FLOW_COMMON) $(4) flow/corners.tcl flow/route.tcl flow/report.tcl))
 $(eval $(call inputs_of,$(1)route_repair,$(2)/route.odb $(FLOW_COMMON) $(4) flow/corners.tcl flow/route_repair.tcl flow/report.tcl))
-$(eval $(call inputs_of,$(1)final,$(2)/route_repair.odb $(FLOW_COMMON) $(4) flow/final.tcl))
+$(eval $(call inputs_of,$(1)final,$(2)/$(or $(8),route_repair).odb $(FLOW_COMMON) $(4) flow/final.tcl))
 $(eval $(call inputs_of,$(1)gds,$(2)/final.def flow/gds.py))
 
 $(2)/synth.v: $(BUILD)/$(1)synth.inputs

@@ -10,9 +10,18 @@ $(C0)/logs:
 	mkdir -p $@
 
 $(eval $(call flow_stages,c0_,$(C0),$(C0_ENV),$(C0_SETTINGS) $(C0_CONSTRAINTS) flow/spares.tcl $(BUILD)/floorplan.def,\
-	$(B0_SOURCES)/files.f,$(RTL) $(B0_RTL_PATCH),constraints/c0/func.sdc))
+	$(B0_SOURCES)/files.f,$(RTL) $(B0_RTL_PATCH),constraints/c0/func.sdc,slew_repair))
 
-.PHONY: c0 c0-synth c0-place c0-cts c0-route c0-gds c0-picture
+# the scan enable tree's slew repaired on the routed layout, before fill
+$(eval $(call inputs_of,c0_slew_repair,$(C0)/route_repair.odb $(FLOW_COMMON) $(C0_SETTINGS) $(C0_CONSTRAINTS) \
+	flow/corners.tcl flow/slew_repair.tcl flow/report.tcl))
+
+$(C0)/slew_repair.odb $(C0)/slew_repair.def &: $(BUILD)/c0_slew_repair.inputs
+	$(call run_stage,c0_slew_repair,$(C0_ENV) $(call pnr_command,flow/slew_repair.tcl))
+	$(call run_stage,c0_slew_repair_slow,$(C0_ENV) $(call stage_report,slew_repair,slow))
+	$(call run_stage,c0_slew_repair_fast,$(C0_ENV) $(call stage_report,slew_repair,fast))
+
+.PHONY: c0 c0-synth c0-place c0-cts c0-route c0-gds c0-picture c0-spare-picture
 
 c0-synth: $(C0)/synth.v
 c0-place: $(C0)/placed.def $(C0)/placed.png
@@ -21,6 +30,11 @@ c0-route: $(C0)/route.def
 c0: $(C0)/final.def $(C0)/final.png
 c0-gds: $(C0)/final.gds
 c0-picture: $(C0)/final.png
+c0-spare-picture: $(C0)/spares.png
+
+# the placed cells with each spare group marked
+$(C0)/spares.png: $(C0)/final.def flow/spare_picture.tcl
+	BUILD_DIR=$(C0) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/spare_picture.tcl > $(BUILD)/logs/c0_spare_picture.log 2>&1
 
 # own checks of the C0 stepping: the base's and the ECO revisions' checks on its files, with their fault runs
 C0_SCAN_CHAINS := $(C0)/scan_chains.txt
@@ -175,4 +189,4 @@ SIGNOFF_FLAGS_C0 = $(SIGNOFF_FLAGS)
 SIGNOFF_RUNS += $(TOP)_c0.toml:$(SIGNOFF_FLAGS_C0):$(C0)/signoff
 OWN_CHECKS += views-c0 check-views-c0 checks-c0 checks-c0-faults
 
-signoff: $(C0)/final.gds $(C0)/final.png $(C0)/synth.v
+signoff: $(C0)/final.gds $(C0)/final.png $(C0)/spares.png $(C0)/synth.v

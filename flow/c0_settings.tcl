@@ -9,6 +9,10 @@ set pin_layout build/cahir_csir/floorplan.def
 set func_sdc constraints/c0/func.sdc
 set shift_sdc constraints/c0/shift.sdc
 
+# slew of the scan enable tree repaired on the routed layout, in percent of the limits, before fill
+set final_start slew_repair
+set slew_repair_margin 5
+
 # spare cells
 set spare_groups 1
 set spare_mix {

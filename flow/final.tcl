@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_stage route_repair
+read_stage $final_start
 set_wires
 
 # fill every gap in the rows; the taps stay

@@ -101,6 +101,8 @@ set route_bottom_layer M2
 set route_top_layer M7
 set route_repair_setup_margin 15
 set route_repair_hold_margin 3
+# the routed stage that fill and the final database start from
+set final_start route_repair
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,37 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(BUILD_DIR)/final.def
+
+# each spare group is marked by an M9 obstruction around it, which this picture alone holds
+set block [ord::get_db_block]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $groups $group]} {
+        lassign [dict get $groups $group] x0 y0 x1 y1
+        set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set groups $group $corners
+}
+dict for {group corners} $groups {
+    lassign $corners x0 y0 x1 y1
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M9] [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+        [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+}
+
+# placed cells and macros with the marks, wiring left out
+set options {}
+foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8} {
+    lappend options -display_option [list $control false]
+}
+save_image -resolution 0.25 {*}$options $::env(BUILD_DIR)/spares.png
