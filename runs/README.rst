@@ -178,12 +178,43 @@ one.
      - 0
      - 112,518, 112,567, 112,600 and 112,601
      - 14,837, 14,841, 14,847 and 14,847
+   * - ``c0-1`` flow run 0
+     - working tree of ``a4d4642``, released settings
+     - GDS
+     - +16.85
+     - 0
+     - +5.98 (FF)
+     - none
+     - 0
+     - 113,717
+     - not kept
+   * - ``c0-1`` flow run 3
+     - ``425c476``
+     - GDS, whole sign-off
+     - +27.25; sign-off +31.8 (SIGNOFF FAIL on electrical)
+     - 0
+     - +6.58 (FF); sign-off +6.5
+     - none
+     - 0
+     - 112,635
+     - 15,027
+   * - ``c0-1`` flow run 4
+     - ``3ee2151``
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS
+     - +27.25; sign-off +31.8
+     - 0
+     - +6.58; sign-off +6.5 (FF)
+     - none
+     - 0
+     - 112,636
+     - 15,027
 
 Slacks of the ``eco-1`` row are at the ECO period of 833.3 ps, those of
 ``signoff-1`` at each revision's own period, base first, and those of
 ``eco-2`` and ``eco-3`` at the speed grade's 769.2 ps, and ``signoff-2``
 at each revision's own period, and ``eco-4`` at 769.2 ps, and ``signoff-3``
-at each revision's own period, the B0 stepping at 769.2 ps. The ``eco-2`` slacks
+at each revision's own period, the B0 stepping at 769.2 ps, and ``c0-1`` at
+769.2 ps, the flow's after route repair and sign-off's where named. The ``eco-2`` slacks
 are the flow's, those of ``eco-3`` sign-off's.
 Slacks of the ``full-pass``, ``eco-1``, ``signoff-1``, ``signoff-2``, ``eco-4`` and ``signoff-3`` rows
 are sign-off's, the others the flow's own after extraction. The standard-cell area of a flow row counts the taps and

@@ -30,6 +30,21 @@ cahir_csir_b0,setup_slack_ns,0.01758
 cahir_csir_b0,synth_cells,99493
 cahir_csir_b0,timed_endpoints,52644
 cahir_csir_b0,wire_length_um,893241
+cahir_csir_c0,bench_report_cycles,32107
+cahir_csir_c0,bench_tone_cycles,230
+cahir_csir_c0,cell_area_um2,15027
+cahir_csir_c0,core_area_um2,41282.9
+cahir_csir_c0,die_area_um2,43081.9
+cahir_csir_c0,excepted_endpoints,763
+cahir_csir_c0,exceptions,20
+cahir_csir_c0,hold_slack_ns,0.006544
+cahir_csir_c0,max_delays_ns,12.3317
+cahir_csir_c0,period_ns,0.7692
+cahir_csir_c0,power_mw,293.362
+cahir_csir_c0,setup_slack_ns,0.031766
+cahir_csir_c0,synth_cells,101296
+cahir_csir_c0,timed_endpoints,52644
+cahir_csir_c0,wire_length_um,895601
 cahir_csir_eco,bench_report_cycles,32107
 cahir_csir_eco,bench_tone_cycles,230
 cahir_csir_eco,cell_area_um2,14840.9
