@@ -212,3 +212,81 @@ response timing and same-cycle read and write, reset values and the
 four-phase handshakes consistent with the documents. The discard count's
 Gray crossing can change on consecutive ``phy_clk`` cycles, and its bound is
 derived in the specification (B0 stepping).
+
+Review of the C0 stepping plan
+------------------------------
+
+The C0 section of the plan was read against the requirements, the budgets and
+the mode changes, together with the repository's flow, constraints, checks and
+run records and the kit's Liberty and LEF views. Four faults were shown, and
+the plan was changed for each before the stepping was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C0-1
+     - Spare scan flip-flops with clock, SE and SI tied are not stitched,
+       because the scan step chains only clocked flip-flops. The floorplan
+       check and the scan shift check then count 11,565 cells in chains of
+       11,613 scan cells and fail.
+     - high
+     - Spare flip-flops are plain flip-flops without scan, so the scan step
+       and the chain checks never see them.
+     - the scan shift and floorplan checks on C0 with every scan cell in a
+       chain, and the spare count by kind in the spare map
+       (``make check-c0-scan``, ``make check-c0-floorplan``,
+       ``make check-c0-spares``)
+   * - C0-2
+     - The spare area was understated (about 44 um2 for 24 groups is 0.3% of
+       the standard-cell area), and tie repair at placement gives every tied
+       pin its own tie cell, which turns a group of 16 cells into 43 and 24
+       groups into 1,032 cells.
+     - medium
+     - Groups are inserted and placed FIXED at the scan step, before tie
+       repair, with their tie cells and nets kept out of the repair, so
+       that they stay shared. Count and area are derived from the LEF sizes
+       in the specification, and utilization is reported with and without
+       spares.
+     - the utilization check with and without spares, and the spare map
+       with its counts by kind (``make check-c0-area``,
+       ``make check-c0-spares``)
+   * - C0-3
+     - A clock-path slew bar in the shared functional constraints, or pin
+       buffers in the shared clock tree script, would fail the four released
+       revisions (151, 128 and 101 ps at SS against a bar of 80 to 89 ps) or
+       change the base's tree and every revision built on it.
+     - medium
+     - C0 is a variant of the flow with its own settings and build folder.
+       Its constraint files read the released ones and add the bar, and the
+       stage scripts take the constraints, the spare step and the macro
+       clock buffer placement from settings whose defaults are the released
+       ones.
+     - the released revisions rebuilt to byte-identical DEFs with their
+       recorded figures unchanged (``make release``)
+   * - C0-4
+     - A macro clock pin lies in its keep-out channel, 33 um (north
+       regfiles) to 43 um (middle and bottom RAM tiers) from a row, so its
+       buffer cannot stand beside it. A BUFx8 at the channel mouth gives
+       about 78 ps at SS at those RAMs, 2 ps under an 80 ps bar, and the
+       macros would arrive 34 to 44 ps earlier than the planned lead, which
+       costs setup into the macro inputs.
+     - medium
+     - The buffer stands at the channel mouth, with a stronger cell where
+       the segment to the pin is longest. The bar's ratio is taken from one
+       named buffer, and the clock tree script's arrival prediction is
+       derived again for a buffer at the mouth. Setup into the macro inputs
+       at SS is checked as well as hold at FF.
+     - the project's clock check at every tree pin at SS and FF in both
+       modes under the bar (``make check-c0-clocks``), and sign-off setup
+       and hold at 769.2 ps
+
+The reviewer also found sound the register clock pins near 67 ps at SS, the
+divider branch near 53 ps at SS, hold into the macros at FF, closure at
+769.2 ps within the frozen outline (the speed grade needed 10 um2 more cells
+and 9.0% SLVT), and IR drop of 1.24% at that clock.

@@ -2,7 +2,7 @@ Cahir-CSIR integration notes
 ============================
 
 ``cahir_csir`` is delivered to the chip as one hardened ASAP7 block of
-244.728 x 176.040 um, in four revisions with the same outline, pins, macros
+244.728 x 176.040 um, in five revisions with the same outline, pins, macros
 and power grid. The base revision runs ``core_clk`` at 1.15 GHz. The ECO
 revision runs it at 1.2 GHz and is the base's routed layout after timing ECO
 rounds, so it has the same logic, clock tree and pin positions. The speed
@@ -10,11 +10,15 @@ grade runs it at 1.3 GHz and is the ECO revision's routed layout after two
 further ECO rounds, so it keeps the same logic, clock tree and pin positions
 too. The B0 stepping runs at 1.3 GHz as well and is the speed grade's routed
 layout with one logic fix made by functional ECO (Cahir-CSIR interface,
-Errata), with the same clock tree and pin positions. It contains about 112,500 standard cells and 36 SRAM macros, has its
-signal pins on M4 (west and east edges) and M5 (north and south edges), and
-takes its supplies on M9. The ports, their functions and the register map
-are given in the Cahir-CSIR interface document, and the function in the
-Cahir-CSIR specification.
+Errata), with the same clock tree and pin positions. The C0 stepping has the
+B0 stepping's logic, laid out afresh from synthesis at 1.3 GHz with spare
+cells and new macro clock buffers, so one die serves the 1.15, 1.2 and 1.3
+GHz bins. It keeps the base's outline, pins, macros and power grid, and only
+its timing views differ for the chip. Each revision contains about 112,500
+standard cells and 36 SRAM macros, has its signal pins on M4 (west and east
+edges) and M5 (north and south edges), and takes its supplies on M9. The
+ports, their functions and the register map are given in the Cahir-CSIR
+interface document, and the function in the Cahir-CSIR specification.
 
 Revisions
 ---------
@@ -27,14 +31,17 @@ Revisions
      - ECO
      - speed grade
      - B0 stepping
+     - C0 stepping
    * - ``core_clk`` period
      - 869.5 ps (1.15 GHz)
      - 833.3 ps (1.2 GHz)
      - 769.2 ps (1.3 GHz)
      - 769.2 ps (1.3 GHz)
+     - 769.2 ps (1.3 GHz), for every bin
    * - ``lite_clk`` period
      - 1,739 ps
      - 1,666.6 ps
+     - 1,538.4 ps
      - 1,538.4 ps
      - 1,538.4 ps
    * - ID register
@@ -42,21 +49,25 @@ Revisions
      - 0xC5C1_0001
      - 0xC5C1_0001
      - 0xC5C1_0002
+     - 0xC5C1_0002
    * - database
      - ``build/cahir_csir/final.*``
      - ``build/cahir_csir/eco/final.*``
      - ``build/cahir_csir/grade/final.*``
      - ``build/cahir_csir/b0/final.*``
+     - ``build/cahir_csir/c0/final.*``
    * - views
      - ``build/cahir_csir/views/``
      - ``build/cahir_csir/eco/views/``
      - ``build/cahir_csir/grade/views/``
      - ``build/cahir_csir/b0/views/``
+     - ``build/cahir_csir/c0/views/``
    * - sign-off configuration
      - ``signoff/cahir_csir.toml``
      - ``signoff/cahir_csir_eco.toml``
      - ``signoff/cahir_csir_grade.toml``
      - ``signoff/cahir_csir_b0.toml``
+     - ``signoff/cahir_csir_c0.toml``
 
 The ECO revision differs from the base only in cells on its setup paths,
 which run on faster threshold voltage flavours, and in hold buffers on the
@@ -81,7 +92,17 @@ stages of one synchronizer and of bits 0 and 1 of the read data, so that it
 reads 0xC5C1_0002 in the ID register and sets no false discard event (the
 interface document's erratum). Its pins, timing at the ports, clock arrivals,
 power and supply current are those of the speed grade to within the rounding
-of the tables below, and its views have the same pins and arcs. The four
+of the tables below, and its views have the same pins and arcs.
+
+The C0 stepping is a new layout of the same logic. Its ports, pins and their
+order, outline, macro placement and power grid are those of the base, so its
+abstract has the same pins and the chip's floorplan and grid stay as they
+are. Its netlist, GDS, timing models, parasitics and clock arrivals are new,
+and its constraints add a clock-path slew limit of 88 ps (see below). The
+chip takes the C0 views in place of another revision's and times the block's
+interfaces again against the new arrivals. It runs at 769.2 ps, so it meets
+every slower bin too, and its port budgets are the speed grade's. It holds 24
+groups of spare cells for later fixes in metal (Spare cells below). The five
 revisions can be swapped in the chip without a floorplan change.
 
 Views
@@ -91,10 +112,11 @@ Views
 ``build/cahir_csir/views/`` from its final layout database, ``make
 views-eco`` those of the ECO revision into ``build/cahir_csir/eco/views/``,
 ``make views-grade`` those of the speed grade into
-``build/cahir_csir/grade/views/``, and ``make views-b0`` those of the B0
-stepping into ``build/cahir_csir/b0/views/``. ``make check-views``, ``make
-check-views-eco``, ``make check-views-grade`` and ``make check-views-b0``
-read each set back: the GDS
+``build/cahir_csir/grade/views/``, ``make views-b0`` those of the B0
+stepping into ``build/cahir_csir/b0/views/`` and ``make views-c0`` those of
+the C0 stepping into ``build/cahir_csir/c0/views/``. ``make check-views``,
+``make check-views-eco``, ``make check-views-grade``, ``make
+check-views-b0`` and ``make check-views-c0`` read each set back: the GDS
 as a complete stream, the abstract's size, signal pins and supply pins, each
 timing model with its pins and with delays that fall from slow to fast, each
 parasitic file on the netlist with no loaded net left out, and each
@@ -148,7 +170,9 @@ parasitic files come from the same extraction, and their net capacitances
 agree to within 0.001%.
 
 The constraint files are written by the timer from ``constraints/func.sdc``
-and ``constraints/shift.sdc``, with every reference register of the port
+and ``constraints/shift.sdc`` (in the C0 stepping from
+``constraints/c0/func.sdc`` and ``constraints/c0/shift.sdc``, which read
+those and add the clock-path slew limit), with every reference register of the port
 budgets resolved to a pin of the final netlist and the clocks propagated.
 The reason for each exception is given in the committed files.
 
@@ -162,7 +186,7 @@ Clocks and port budgets
      - pin
      - period in ``func``, base
      - period in ``func``, ECO
-     - period in ``func``, speed grade and B0
+     - period in ``func``, speed grade, B0 and C0
      - period in ``shift``
    * - ``core_clk``
      - ``core_clk``, south
@@ -193,7 +217,7 @@ follow the revision:
      - clock
      - input and output delay, max, base
      - input and output delay, max, ECO
-     - input and output delay, max, speed grade and B0
+     - input and output delay, max, speed grade, B0 and C0
    * - ``phy_csi_*`` (input)
      - ``phy_clk``
      - 700 ps
@@ -235,7 +259,12 @@ are up to 0.4 ps later, from the clock pins of the registers that were
 swapped to SLVT. The speed grade's lie within 0.7 ps of the ECO's, from the
 registers that its rounds resized, swapped or moved. The B0 stepping's
 arrivals equal the speed grade's at every corner (``make views-b0`` at commit
-``a601a07``), since its patch touched no register's clock.
+``a601a07``), since its patch touched no register's clock. The C0 stepping
+has a tree of its own, and its arrivals (``make views-c0`` in the run
+recorded as ``c0-1``) are earlier than the base's: ``core_clk`` 253.8,
+194.5 and 161.9 ps, ``lite_clk`` 346.8, 249.5 and 193.5 ps and ``phy_clk``
+173.7, 134.4 and 114.1 ps at slow, typical and fast. The chip's partner
+registers move by the difference when it takes the C0 views.
 
 .. list-table::
    :header-rows: 1
@@ -262,9 +291,13 @@ Clock pins of the macros
 
 The project's clock check (``make check-clocks``, ``make check-eco-clocks``,
 ``make check-grade-clocks`` and ``make check-b0-clocks``, at commit
-``a601a07``) reads the slew at every pin of the clock trees, at SS and FF
-with extracted parasitics, in both modes. The largest slews of the block lie
-at the macros' clock pins. The table gives the largest of each kind of pin,
+``a601a07``, and ``make check-c0-clocks`` in the run recorded as ``c0-1``)
+reads the slew at every pin of the clock trees, at SS and FF with extracted
+parasitics, in both modes. In the released revisions the largest slews of
+the block lie at the macros' clock pins, whose buffers stand far from them.
+In the C0 stepping each macro clock buffer stands at the mouth of its
+macro's pin channel, and every pin of both trees is within the stepping's
+limit of 88 ps at SS. The table gives the largest of each kind of pin,
 the same in ``func`` and ``shift``. The macros' Liberty views are
 characterized for input transitions from 9 to 227 ps, so every figure lies
 inside their tables. Sign-off's clocks check reads the register clock pins at
@@ -280,26 +313,54 @@ of 60 ps.
      - base, SS / FF (ps)
      - ECO, SS / FF (ps)
      - speed grade and B0, SS / FF (ps)
+     - C0, SS / FF (ps)
    * - ``fakeregfile_128x64/rclk``, 24 pins
      - ``core_clk``
      - 151.2 / 133.4
      - 151.1 / 133.4
      - 151.4 / 133.6
+     - 55.6 / 38.8
    * - ``fakeregfile_128x64/wclk``, 24 pins
      - ``phy_clk``
      - 128.1 / 111.5
      - 128.1 / 111.5
      - 128.4 / 111.7
+     - 59.8 / 44.4
    * - ``fakeram_256x64/clk``, 12 pins
      - ``core_clk``
      - 101.2 / 84.8
      - 101.2 / 84.8
      - 101.2 / 84.8
+     - 48.9 / 41.0
+   * - any pin of the ``core_clk`` tree
+     - ``core_clk``
+     - 151.2 / 133.4
+     - 151.1 / 133.4
+     - 151.4 / 133.6
+     - 68.4 / 53.5
+   * - any pin of the ``phy_clk`` tree
+     - ``phy_clk``
+     - 128.1 / 111.5
+     - 128.1 / 111.5
+     - 128.4 / 111.7
+     - 77.7 / 61.5
 
-The largest ``rclk`` slew is at ``bank[0].u_bank.slice[1].u_regfile``, the
-largest ``wclk`` slew at ``bank[7].u_bank.slice[2].u_regfile`` and the
-largest RAM clock slew at ``u_report_buffer.half[1].ram[0].memory``, in every
-revision.
+In the released revisions the largest ``rclk`` slew is at
+``bank[0].u_bank.slice[1].u_regfile``, the largest ``wclk`` slew at
+``bank[7].u_bank.slice[2].u_regfile`` and the largest RAM clock slew at
+``u_report_buffer.half[1].ram[0].memory``. In the C0 stepping they are at
+``bank[2].u_bank.slice[0].u_regfile`` (``rclk``),
+``bank[0].u_bank.slice[1].u_regfile`` (``wclk``) and
+``u_report_buffer.half[1].ram[4].memory``, and the largest slew of either
+tree lies at a tree buffer of ``phy_clk``.
+
+The macros are clocked ahead of their registers so that hold into their
+inputs is met without delay chains, by a planned 45 ps at SS and about 30 ps
+at FF. In the C0 stepping the mean macro arrival leads the mean register
+arrival by 51.9 ps (SS) and 28.4 ps (FF) on ``core_clk``, and by 38.2 and
+21.7 ps on ``phy_clk``, whose ``wclk`` mouths in the east lie up to 190 um
+from its tree and arrive late. The worst setup slack into a macro input is
+172.3 ps at SS and the worst hold slack 17.5 ps at FF.
 
 The chip's AXI4-Lite side runs on its own divided clock. The block takes that
 clock's phase on ``s_axil_phase``, which must be high in the ``core_clk``
@@ -307,6 +368,42 @@ cycle before each rising edge of the chip's lite clock. It therefore toggles
 in every ``core_clk`` cycle, and it must keep toggling while ``core_rst_n``
 is asserted, because the divider register loads from it in reset too. If it
 stops, ``lite_clk`` stops.
+
+Spare cells
+-----------
+
+The C0 stepping holds 24 groups of spare cells for fixes in metal, 360 cells
+and 39.5 um2 in all. Each group holds two inverters, two buffers, a NAND2,
+NOR2, AND2, OR2, XOR2, AOI21 and OAI21, two plain flip-flops without scan
+(DFFHQNx1) and its own TIELO and TIEHI cells, in 3.078 x 0.54 um on two rows,
+FIXED. Every input is tied and every output open, and the flip-flops' clock
+and data pins are tied low. The cells are named ``spare_<group>_<kind>_<index>``
+and are found by that name. Every register of the block has a spare of each
+kind within 45 um (39.1 um at most, 16.5 um on average), and ``make
+check-c0-spares`` lists each group's place and contents and the distances by
+kind. The groups stand at the centres of the control blocks' registers
+(``lite_regs``, ingest, the crossbar, dispatch, the packer and the lanes'
+control) and on a 6 by 4 grid over the rest of the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - placed near
+     - lower left corner (um)
+   * - ``spare_00`` to ``spare_04``
+     - ``lite_regs``, ingest, crossbar, dispatch, packer
+     - (231.930, 168.210), (18.792, 97.470), (81.648, 82.080), (115.506, 79.380), (155.844, 95.580)
+   * - ``spare_05`` to ``spare_11``
+     - control of lanes 0, 1, 2, 4, 5, 6 and 7
+     - (151.956, 47.520), (146.610, 122.310), (109.296, 111.240), (73.278, 112.050), (73.710, 63.180), (134.352, 68.850), (98.874, 69.930)
+   * - ``spare_12`` to ``spare_23``
+     - the grid
+     - (20.682, 40.770), (20.682, 66.150), (20.682, 134.730), (60.750, 40.770), (60.750, 134.730), (102.060, 40.770), (102.060, 134.730), (148.338, 27.000), (148.338, 148.500), (180.090, 14.310), (179.874, 162.270), (221.022, 13.230)
+
+The spares add to the chip's leakage and to nothing else. A metal fix uses
+them by cutting their inputs from the tie nets and wiring them into the
+logic, and it leaves the pins and the views' interface as they are.
 
 Resets
 ------
@@ -420,7 +517,9 @@ as ``eco-3``. The run ``signoff-2`` of release 1.1 signed all three off
 again from a clean checkout with the same figures. The B0 stepping passes the
 whole sign-off with ``signoff/cahir_csir_b0.toml`` in the run recorded as
 ``eco-4``. The run ``signoff-3`` of release 1.2 signed all four off again
-from a clean checkout with the same figures. The three released revisions
-keep the discard event erratum of the interface document, which the B0
-stepping fixes.
+from a clean checkout with the same figures. The C0 stepping passes the
+whole sign-off with ``signoff/cahir_csir_c0.toml`` in the run recorded as
+``c0-1``, and is not yet part of a release. The three released revisions
+keep the discard event erratum of the interface document, which the B0 and
+C0 steppings fix.
 Items that stay open are listed in ``signoff/pending`` with their figures.

@@ -368,7 +368,9 @@ speed grade revisions share one logic and read the same value.
        releases 1.0 and 1.1
    * - 0xC5C1_0002
      - 2
-     - B0 stepping (1.3 GHz), with the discard event erratum fixed
+     - B0 stepping (1.3 GHz), with the discard event erratum fixed, and C0
+       stepping (one die for 1.15, 1.2 and 1.3 GHz), the same logic laid
+       out afresh
 
 Events are set by one-cycle conditions in the core or PHY domain and held
 until software clears them, so none is missed between ``lite_clk`` edges, and
@@ -390,8 +392,8 @@ copy). The specification gives what each reset alone does.
 Errata
 ------
 
-The errata below are those of logic revision 1. Logic revision 2 (the B0
-stepping) has none.
+The errata below are those of logic revision 1. Logic revision 2 (the B0 and
+C0 steppings) has none.
 
 Discard event after a PHY reset that follows a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1194,3 +1194,351 @@ inverter, turns two gates of the old logic into an exclusive OR and an OR in
 their places, and routes the nets that changed. Outline, ports, pins and
 their order, macros, power grid and clock tree stay as in the speed grade.
 
+
+C0 stepping
+-----------
+
+The C0 stepping lays out logic revision 2, the B0 stepping's fixed logic, once
+more from synthesis, at the speed grade's 769.2 ps in the main flow, so that
+one die serves the 1.15, 1.2 and 1.3 GHz bins without ECO rounds behind it.
+Its RTL and testbench are the B0 stepping's patched copies, and it reads
+0xC5C1_0002 in the ID register.
+
+Outline, ports, pins and their order, macro placement and the power grid are
+those of the base, so that the chip's integration changes only in its timing
+views. The floorplan step places the macros and builds the grid by the same
+script as in the base, and copies every pin's shape and place from the base's
+floorplan instead of placing the pins again, since the pin placer orders the
+pins by the netlist and moved 354 of them for the new synthesis.
+
+C0 is a variant of the main flow, not a copy. Its settings read the released
+settings and change five of them: the constraint files (the released
+``func`` and ``shift`` constraints with the clock-path slew bar added), the
+pin source, the spare step, the placement of the macro clock buffers and the
+stage that fill starts from (a slew repair step after route repair, see
+Closure). Every stage script takes these from the settings, whose defaults
+are the released values, and the stepping has its own build folder, so the
+released revisions build to the same layouts as before.
+
+Spare cells
+~~~~~~~~~~~
+
+The C0 layout carries 24 groups of spare cells, so that a later stepping can
+make a small logic fix in metal alone. Every group holds the same mix of 15
+cells. The gates and flip-flops have every input tied through the group's own
+tie cells and their outputs open, and the flip-flops have their clock pins
+tied low. The spares are plain cells without scan, so the scan step never
+swaps or stitches them and the chain checks count only the logic's scan
+flip-flops.
+
+The mix covers the B0 fix, which needed one XOR, one OR and one inverter and
+rewired two flip-flop inputs, and the usual control fixes: an added term in
+an enable or a next-state equation (AND, OR, NAND, NOR), an inverted
+condition, a two-way select (AOI or OAI with an inverter), a new state bit or
+a one-cycle delay (a flip-flop with its next-state gate) and a buffer for a
+load or a hold repair. Two flip-flops let a two-bit state or a register pair
+be added from one group. The cells are RVT, like most of the netlist, and of
+the smallest drive that the flow allows. XOR2x2 is used because it is
+narrower than XOR2x1.
+
+.. list-table:: Mix of one group (cell height 0.27 um)
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - width (um)
+     - area (um2)
+     - in a group
+   * - ``inv``
+     - INVx1_ASAP7_75t_R
+     - 0.162
+     - 0.0437
+     - 2
+   * - ``buf``
+     - BUFx2_ASAP7_75t_R
+     - 0.270
+     - 0.0729
+     - 2
+   * - ``nand``, ``nor``, ``and``, ``or``
+     - NAND2x1, NOR2x1, AND2x2, OR2x2 (_ASAP7_75t_R)
+     - 0.324 each
+     - 0.0875 each
+     - 1 each
+   * - ``xor``
+     - XOR2x2_ASAP7_75t_R
+     - 0.594
+     - 0.1604
+     - 1
+   * - ``aoi``, ``oai``
+     - AOI21x1, OAI21x1 (_ASAP7_75t_R)
+     - 0.432 each
+     - 0.1166 each
+     - 1 each
+   * - ``flop``
+     - DFFHQNx1_ASAP7_75t_R
+     - 1.080
+     - 0.2916
+     - 2
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1 (_ASAP7_75t_R)
+     - 0.162 each
+     - 0.0437 each
+     - 1 each
+   * - group
+     -
+     - 6.102
+     - 1.648
+     - 15
+
+A group fills two adjacent rows, widest cells first, each cell into the less
+filled row, so it stands in 3.078 x 0.54 um (57 sites on two rows). The
+inputs of the NAND, AND and OAI cells are on the high tie net and all other
+inputs, the flip-flops' D and CLK included, on the low one. Both nets stay in
+the group, so an ECO can hold an unused input of a spare at either level. A
+cell is named ``spare_<group>_<kind>_<index>`` (for example
+``spare_07_xor_0``), the tie cells ``spare_<group>_tielo`` and
+``spare_<group>_tiehi``, and their nets ``spare_<group>_low`` and
+``spare_<group>_high``, with the groups numbered from 00.
+
+The count is set by the starting utilization. The netlist of logic revision
+2, synthesized at 769.2 ps, fills 14,241 um2 at the start of placement, 66.77%
+of the 21,327 um2 that the frozen core leaves beside the macros and their
+keep-outs, against 65.83% for the base's netlist at 869.5 ps. The
+utilization check holds the logic without the spares to 66% within 0.01. The
+spares are kept within the same bound too, which leaves 48.2 um2 or 29
+groups, and 24 groups (39.5 um2, 0.28% of the standard-cell area) keep 8.6
+um2 of that for later changes of the netlist.
+
+.. list-table:: Cells, standard-cell area and starting utilization (taps included, fill excluded)
+   :header-rows: 1
+
+   * - layout
+     - spares
+     - cells
+     - area (um2)
+     - share of the free core
+   * - start of placement
+     - without
+     - 104,468
+     - 14,240.9
+     - 66.77%
+   * - start of placement
+     - with
+     - 104,828
+     - 14,280.5
+     - 66.96%
+
+Every register (every sequential standard cell other than a spare) must have
+a spare of each kind within 45 um, measured between cell centres in x plus
+y. A spare at distance D is reached by about D of wire from the driving net
+and D from its output to the register. At the placement estimate of 0.173 fF
+and 32.3 ohm per um, and about 6.4 ps per fF for an x1 output at SS, the two
+wires add about 2.2 D ps of load delay and 0.0056 D^2 ps of wire delay, which
+is 111 ps (about 15% of the period) at 45 um.
+
+The groups are inserted at the scan step, after the chains are stitched and
+before the step's last detailed placement, so that the logic is legalized
+around them and tie repair at placement finds them in place. A group's target
+is taken in this order:
+
+1. the centre of the registers of each control block, from the first global
+   placement of the scan step: ``lite_regs``, ingest, the crossbar, dispatch,
+   the packer and the control of each lane (its registers outside the Gram
+   unit and the CORDIC datapaths);
+2. one target in each cell of a grid of 6 columns by 4 rows over the core
+   (40.068 x 42.93 um), at the centre of the rows in that cell, where rows
+   cover at least 10% of it.
+
+A target nearer than 20 um to one taken before gets no group, so the control
+blocks keep theirs and the grid fills the rest of the standard-cell area.
+Each group is placed at the legal place nearest its target: two adjacent
+rows, on the site grid, clear of taps and of other groups. Rows stop at the
+keep-outs, so no group stands on a macro or in a pin channel. The cells are
+FIXED in the orientation of their row.
+
+Tie repair at placement would give every tied pin its own tie cell, 576 tie
+cells in place of 48. The spare gates, the tie cells and the tie nets are
+marked dont_touch and every spare cell is FIXED, so the repair leaves each
+group's two tie cells shared. The spare flip-flops are FIXED but not
+dont_touch, because the clock tree builder stops at a dont_touch flip-flop.
+
+The spare map check reads the routed layout and the C0 settings. It lists
+each group's place and contents, the count and area by kind, and the largest
+and mean distance from the registers to each kind, and it fails where a
+register is farther than 45 um from the nearest spare of any kind, where a
+group lacks a cell of its mix or a tie cell or holds a cell of another type,
+where a spare input is not on its own group's tie net of the right level, a
+tie net reaches a pin outside its group or a spare output drives a pin, and
+where a spare cell is not FIXED or is a scan flip-flop.
+
+Macro clock buffers
+~~~~~~~~~~~~~~~~~~~
+
+Each macro clock pin has a buffer of its own: the 24 ``rclk`` pins of the
+regfiles and the 12 ``clk`` pins of the report RAMs on ``core_clk``, and the
+24 ``wclk`` pins of the regfiles on ``phy_clk``. In the released layouts the
+clock tree script placed that buffer at the tree buffer chosen for the
+arrival, up to 150 um from the pin, and the long wire after it gave the
+largest clock slews of the block (151 ps at SS at the regfile ``rclk``
+pins). In the C0 stepping the buffer is placed at the mouth of the macro's
+pin channel. A clock pin lies inside the channel near the macro's top edge,
+and no cell may stand in the channel, so the mouth is the nearest row site
+straight along the channel from the pin. The script finds it from the rows
+and macros of the placed design. The wire from the mouth to the pin (the
+segment) is then the only part of the clock path inside the channel. Where
+the segment is longer than 38 um the buffer is a BUFx16f in place of a BUFx8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - mouth
+     - segment (um)
+     - buffer
+   * - regfile ``rclk`` and ``wclk``, north row (12 and 12)
+     - lane band, top row
+     - 33.2 to 34.5
+     - BUFx8_ASAP7_75t_L
+   * - regfile ``rclk`` and ``wclk``, south row (12 and 12)
+     - lane band, bottom row
+     - 3.0 to 4.9
+     - BUFx8_ASAP7_75t_L
+   * - RAM ``clk``, top tier (4)
+     - north end of the RAM column
+     - 1.7 to 2.5
+     - BUFx8_ASAP7_75t_L
+   * - RAM ``clk``, middle tier (4)
+     - north end of the RAM column
+     - 44.2 to 44.7
+     - BUFx16f_ASAP7_75t_L
+   * - RAM ``clk``, bottom tier (4)
+     - south end of the RAM column
+     - 43.0 to 43.2
+     - BUFx16f_ASAP7_75t_L
+
+The buffers of one clock at one mouth (two pins at a regfile channel, up to
+four at a RAM column end) form a group and share their feed. A group is fed
+from a net of its clock tree, at the place of one of that net's loads. A feed
+up to 20 um long is a plain wire. A longer feed gets a BUFx12f repeater at
+the tree net and one more for every further 100 um, so that the tree net sees
+only a short stub and one input. This is how the ``wclk`` groups are reached,
+because the ``phy_clk`` tree lies in the west and the ``wclk`` pins run the
+whole width of both regfile rows. Only tree nets whose slew at SS is under 50
+ps at placement may feed a group, and each group that already taps a net adds
+2 ps to the cost of that net. The clock root net is never tapped, because the
+port's driver is weak. With the buffers at the mouths the divider register's
+buffer stands halfway between the driver of the core trunk net that it hangs
+on and the register, since the whole wire on either side of it left the edge
+over the bar.
+
+The macros are clocked ahead of their registers, by 45 ps at SS (about 30 ps
+at FF), so that hold into the macro inputs is met without delay chains. With
+the buffer at the mouth the long wire ends at the buffer's input, where a
+tree buffer drives it into one input, and the segment is driven by the mouth
+buffer into the 25 fF clock pin. The released prediction, a buffer delay of
+25 ps plus 0.65 ps per um of the whole distance, would place the macros 34 to
+44 ps earlier than the target. The arrival at a pin is predicted instead as
+
+   A = A_feed + P + d_mouth + r s (c s / 2 + C_pin)
+
+where A_feed is the arrival at the tapped net's load, s is the segment length,
+and r and c are the resistance and capacitance per um of a clock wire as the
+placement estimate takes them. P is the feed. For a plain wire of length D it
+is r D (c D / 2 + C_group), with C_group the sum of the group's buffer
+inputs. With n repeaters (n = ceil(D / 100 um)) and stages of l = D / n it is
+
+   P = n d_rep + (n - 1) r l (c l / 2 + C_rep) + r l (c l / 2 + C_group)
+
+Of the tree nets allowed as feeds, the one is taken that brings A nearest the
+target, with 0.1 ps per um of feed and the crowding cost above added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - value
+   * - d_mouth, BUFx8_ASAP7_75t_L at a 33 um segment
+     - 60 ps
+   * - d_mouth, BUFx16f_ASAP7_75t_L at a 44 um segment
+     - 55 ps
+   * - d_rep, BUFx12f_ASAP7_75t_L at one stage
+     - 40 ps
+   * - r, c (clock wire, placement estimate)
+     - 14.1 ohm/um, 0.150 fF/um
+   * - C_pin (macro Liberty)
+     - 25 fF
+   * - C_rep, input of BUFx12f_ASAP7_75t_L
+     - 2.26 fF
+   * - inputs of BUFx8_ASAP7_75t_L and BUFx16f_ASAP7_75t_L, in C_group
+     - 0.82 and 2.26 fF
+
+The cell delays start from the SS Liberty at their loads (55 to 57 ps for the
+BUFx8 at 30 fF, 40 to 43 ps for the BUFx16f at 33 fF and 30 to 33 ps for the
+BUFx12f at 12 fF, at 50 ps input slew) with the 5% late derate, and were
+raised to match the arrivals measured after placement. The clock tree script
+prints the predicted and the placed arrival of every macro clock pin.
+
+The prediction works on the placement estimate, and the routed layout
+differs from it in a way that moves the lead. In the run recorded as
+``c0-1`` (its flow run 2), the routed registers arrived 18.7 ps
+(``core_clk``) and 21.6 ps (``phy_clk``) later than the tree's placement
+estimate, and the macro branches, routed at double width, 11.1 and 4.7 ps
+earlier than predicted. The lead came out 69.0 ps at SS for ``core_clk``.
+The target is therefore the registers' mean estimated arrival less 45 ps plus
+that drift, 30 ps for ``core_clk`` and 26 ps for ``phy_clk``.
+
+Clock-path slew bar
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off limits the slew at register clock pins to 60 ps at TT. The C0
+constraints hold every pin of both clock trees to a bar at SS, which is the
+TT limit scaled by the ratio of the SS to the TT output transition of one
+clock buffer of the tree at its load. The buffer is the BUFx8_ASAP7_75t_L at a
+regfile clock pin, whose load is the 25 fF pin and 33 um of clock wire (about
+30 fF). The rise transition is taken, because it is the slower edge at both
+corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - buffer
+     - BUFx8_ASAP7_75t_L (LVT)
+   * - load
+     - 30 fF
+   * - input slew
+     - 40 ps
+   * - rise transition, SS (0.63 V, 100 C)
+     - 53.1 ps
+   * - rise transition, TT
+     - 36.0 ps
+   * - ratio SS to TT
+     - 1.473
+   * - bar, 60 ps x 1.473 rounded down
+     - 88 ps
+
+The ratio changes little with the load (1.465 at 23 fF, 1.484 at 46 fF), so
+the bar does not depend on the exact length of the segment. The C0
+constraints of both modes set it with ``set_max_transition 88 -clock_path
+[all_clocks]``, so sign-off's electrical check holds every clock pin to it at
+both corners, and the project's clock check reads the slew at every pin of
+both trees (buffers and inverters, clock gates, the divider's mux, register
+and macro clock pins) at SS and FF in both modes and fails where one is over.
+
+Closure
+~~~~~~~
+
+The stepping closes 769.2 ps in the main flow from its first synthesis, with
+scan, clock gates, 5% OCV and 20 ps of setup uncertainty, as every revision
+does. Its logic is 200 um2 larger than the base's at 869.5 ps, which the
+frozen outline takes at 66.8% starting utilization.
+
+One step is added after route repair. Both modes hold ``scan_en`` constant,
+so the timer gives the scan enable tree no slew and the flow's repairs pass
+it by, while sign-off holds every pin to the cells' slew limits all the same.
+A leaf of the tree can then be stretched by timing-driven placement after the
+scan step grouped its loads. The slew repair step frees ``scan_en`` on the
+extracted routed layout, at SS, lets the tree's buffers be resized or
+buffered with a margin of 5% on the limits, and routes again the nets of the
+cells that changed. Fill and the final database start from its result.
