@@ -6,9 +6,6 @@ C0_SETTINGS := flow/c0_settings.tcl
 C0_CONSTRAINTS := constraints/c0/func.sdc constraints/c0/shift.sdc
 C0_ENV := FLOW_SETTINGS=$(C0_SETTINGS) CORE_PERIOD_PS=$(C0_PERIOD) BUILD_DIR=$(C0)
 
-$(C0)/logs:
-	mkdir -p $@
-
 $(eval $(call flow_stages,c0_,$(C0),$(C0_ENV),$(C0_SETTINGS) $(C0_CONSTRAINTS) flow/spares.tcl $(BUILD)/floorplan.def,\
 	$(B0_SOURCES)/files.f,$(RTL) $(B0_RTL_PATCH),constraints/c0/func.sdc,slew_repair))
 

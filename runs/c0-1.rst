@@ -153,10 +153,43 @@ lane 3. Its fault run removes the first three groups and fails as it must::
 
     FAIL flop near every register: largest 70.7 um at u_lite_regs.s_axil_rdata[20]$_DFFE_PP_, 469 of 11571 registers beyond 45.0 um
 
-The logic without spares starts placement at 66.77% (14,241 um2 over 21,327
-um2), with the spares at 66.96%, both within the requirement's 66% and the
-check's 0.01. The logic of revision 2 at 769.2 ps is 200 um2 larger than the
-base's at 869.5 ps (65.83%), which leaves 8.6 um2 under the bound.
+``make check-c0-area`` gives the cells (taps included, fill excluded),
+standard-cell area and utilization of the free core with and without the
+spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - spares
+     - cells
+     - area (um2)
+     - utilization
+   * - start of placement
+     - without
+     - 104,468
+     - 14,240.9
+     - 66.77%
+   * - start of placement
+     - with
+     - 104,828
+     - 14,280.5
+     - 66.96%
+   * - final
+     - without
+     - 114,934
+     - 15,064.9
+     - 70.64%
+   * - final
+     - with
+     - 115,294
+     - 15,104.5
+     - 70.82%
+
+The starting utilization of the logic and the one with the spares are both
+within the requirement's 66% and the check's 0.01. The logic of revision 2
+at 769.2 ps is 200 um2 larger than the base's at 869.5 ps (65.83%), which
+leaves 8.6 um2 under the bound.
 
 Clocks
 ------
