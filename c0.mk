@@ -181,9 +181,25 @@ check-c0-spares-fault:
 C0_VIEW_ENV := env FLOW_SETTINGS=$(C0_SETTINGS) CORE_PERIOD_PS=$(C0_PERIOD)
 $(eval $(call view_set,views-c0,$(C0),$(C0_VIEW_ENV)))
 
+# the read-back must fail on the stepping's view set with its typical Liberty cut in half
+C0_VIEWS_FAULT := $(C0)/views-fault
+
+.PHONY: check-views-c0-fault
+
+check-views-c0-fault: views-c0 | $(BUILD)/logs
+	rm -rf $(C0_VIEWS_FAULT)
+	mkdir -p $(C0_VIEWS_FAULT)/views
+	ln -s $(abspath $(C0)/final.def) $(C0_VIEWS_FAULT)/final.def
+	for file in $(abspath $(views-c0_files)); do ln -s $$file $(C0_VIEWS_FAULT)/views/; done
+	rm $(C0_VIEWS_FAULT)/views/$(TOP)_typical.lib
+	head -c $$(( $$(stat -c %s $(C0)/views/$(TOP)_typical.lib) / 2 )) $(C0)/views/$(TOP)_typical.lib > $(C0_VIEWS_FAULT)/views/$(TOP)_typical.lib
+	@if ( $(call check_view_set,$(C0_VIEW_ENV),$(C0_VIEWS_FAULT),$(C0_VIEWS_FAULT)/check_views.log) ); then \
+		echo "the read-back passed a truncated Liberty"; exit 1; fi
+	@grep -q '^FAIL typical model read' $(C0_VIEWS_FAULT)/check_views.log
+
 # make signoff: the stepping's build, sign-off run and own checks beside the released revisions'
 SIGNOFF_FLAGS_C0 = $(SIGNOFF_FLAGS)
 SIGNOFF_RUNS += $(TOP)_c0.toml:$(SIGNOFF_FLAGS_C0):$(C0)/signoff
-OWN_CHECKS += views-c0 check-views-c0 checks-c0 checks-c0-faults
+OWN_CHECKS += views-c0 check-views-c0 check-views-c0-fault checks-c0 checks-c0-faults
 
 signoff: $(C0)/final.gds $(C0)/final.png $(C0)/spares.png $(C0)/synth.v

@@ -264,7 +264,8 @@ minutes 39 s, and every fault run failed on its planted fault:
      - three groups removed: fails
    * - views written and read back
      - pass
-     - (the base's truncated Liberty run stands for the reader)
+     - typical Liberty cut in half: fails (``make check-views-c0-fault``, run
+       after the others)
 
 ``make b0-bench`` ran the twelve runs of the patched testbench on the fixed
 RTL, and all passed in 12 s.
