@@ -268,7 +268,9 @@ minutes 39 s, and every fault run failed on its planted fault:
        after the others)
 
 ``make b0-bench`` ran the twelve runs of the patched testbench on the fixed
-RTL, and all passed in 12 s.
+RTL, and all passed in 12 s. The C0 abstract's size and its 410 pin entries,
+supply pins included, are the same text as in the base's abstract of the
+release 1.2 build (``signoff-3``).
 
 Sign-off
 --------
