@@ -374,7 +374,9 @@ Not met or not checked
   record, both mended in the second run.
 - One rerun of the tree step at 4 threads gave other arrivals than the run
   before it, which was not traced. The flow runs at 8 threads, where the tree
-  step was seen to repeat exactly.
+  step was seen to repeat exactly. Three later runs at 4 threads on this
+  placement gave byte-identical trees, equal to the 8-thread one
+  (``signoff-4``), so the difference was not seen again.
 - Release 1.3, a ``make release`` of all five revisions from a clean
-  checkout, was not run.
+  checkout, was not part of this record; it is ``signoff-4``.
 - Figures through the macros rest on their typical views and are estimates.
