@@ -519,7 +519,8 @@ whole sign-off with ``signoff/cahir_csir_b0.toml`` in the run recorded as
 ``eco-4``. The run ``signoff-3`` of release 1.2 signed all four off again
 from a clean checkout with the same figures. The C0 stepping passes the
 whole sign-off with ``signoff/cahir_csir_c0.toml`` in the run recorded as
-``c0-1``, and is not yet part of a release. The three released revisions
+``c0-1``. The run ``signoff-4`` of release 1.3 signed all five off again
+from a clean checkout with the same figures. The three released revisions
 keep the discard event erratum of the interface document, which the B0 and
 C0 steppings fix.
 Items that stay open are listed in ``signoff/pending`` with their figures.

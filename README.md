@@ -46,8 +46,7 @@ FF in both modes, the macro clock pins at 49 to 60 ps at SS against 101 to
 (SS) and 28.4 ps (FF) on `core_clk` against the planned 45 and 30 ps, and by
 38.2 and 21.7 ps on `phy_clk`, whose `wclk` mouths in the east lie too far
 from its tree to reach the plan (integration notes, Clock pins of the
-macros). Release 1.3, one `make release` of all five revisions from a clean
-checkout, has not been run yet, so the C0 stepping is not part of a release.
+macros).
 
 The B0 stepping is signed off at 769.2 ps: its whole sign-off on the files of
 commit `2df62c1` ended `SIGNOFF PASS` with 29 checks, with the patched testbench,
@@ -57,6 +56,21 @@ the fixed RTL's synthesis and to the grade's netlist outside the four changed
 registers (`runs/eco-4.rst`). The erratum (interface document, Errata) stays
 open in the three released revisions, which keep logic revision 1, and is
 closed in the B0 stepping.
+
+Release 1.3 is commit `8c9afc3` and holds all five revisions. The run
+`signoff-4` was `make release` from a clean checkout of that commit, with
+`build/` linked to an empty folder: it rebuilt the five revisions from the
+RTL to GDS, to the same DEFs as the working build, ran the whole sign-off of
+each with the release bars, one after the other, and beside them built and
+read back the views of all five, ran the project's own checks with their
+fault runs and the B0 stepping's three testbench runs. All five sign-off
+runs ended `SIGNOFF PASS` (29 checks for the base, 30 for each of the
+others), every view set read back, and every own check passed and failed on
+its planted fault as it must. The run took 253 minutes, its memory in use
+peaked at 25.4 GB of the machine's 47 GB, and every figure of the five
+revisions equalled the table below (`runs/signoff-4.rst`). Five sign-offs
+one after another fit a session of eight hours with room when the release
+starts within the session's first hour.
 
 Release 1.2 is commit `f467d2f` and holds all four revisions. The run
 `signoff-3` was `make release` from a clean checkout of that commit, with
@@ -112,19 +126,20 @@ commit `44fd29d` (`signoff-1`), with the base and ECO revisions.
 | discard event after a PHY reset | not set by the count's return to 0 (interface document, Registers) | open: set when the PHY reset is asserted near the core release (erratum) | open, the same logic | open, the same logic | closed: the directed test passes, and fails on the released RTL | closed, the logic of the B0 stepping | `eco-4`, `make b0-bench`, `make b0-bench-released`, `c0-1` |
 | ID register | the revisions can be told apart | 0xC5C1_0001, logic revision 1 | the same | the same | 0xC5C1_0002, logic revision 2 | 0xC5C1_0002, logic revision 2 | `eco-4` (bench), `c0-1` |
 
-Signed off in release 1.2: the three released revisions and the B0 stepping,
-each at its clock, with the locked limits and the die-area goal. The released
-revisions' figures come from `signoff-1` and `eco-3`, and `signoff-2` (release
-1.1) and `signoff-3` (release 1.2) reproduced every one of them. The
+Signed off in release 1.3: the three released revisions and the B0 and C0
+steppings, each at its clock, with the locked limits and the die-area goal.
+The released revisions' figures come from `signoff-1` and `eco-3`, and
+`signoff-2` (release 1.1), `signoff-3` (release 1.2) and `signoff-4`
+(release 1.3) reproduced every one of them. The
 ECO took one round for 1.2 GHz (`runs/eco-1.rst`, planned in
 `runs/eco-plan.rst`) and two more for 1.3 GHz, planned from the work list in
 `runs/eco-2.rst`. Neither the clock tree nor any other frozen part changed.
 The B0 stepping was signed off at 769.2 ps, with the same locked limits,
 in `eco-4` on the files of commit `2df62c1` (`signoff/cahir_csir_b0.toml`), whose figures
-equal the grade's but for one cell and 48 um of wire, and `signoff-3`
-reproduced every one of them. The C0 stepping was signed off at 769.2 ps
-with the same locked limits in `c0-1` (`signoff/cahir_csir_c0.toml`), and
-awaits release 1.3. Nothing is open: the pending list `signoff/pending` is
+equal the grade's but for one cell and 48 um of wire, and `signoff-3` and
+`signoff-4` reproduced every one of them. The C0 stepping was signed off at
+769.2 ps with the same locked limits in `c0-1` (`signoff/cahir_csir_c0.toml`),
+and `signoff-4` reproduced every one of its figures. Nothing is open: the pending list `signoff/pending` is
 empty. The run table is in `runs/README.rst`.
 
 The clock row gives two readings of the clock-pin slew. Sign-off's clocks
