@@ -197,9 +197,18 @@ check-views-c0-fault: views-c0 | $(BUILD)/logs
 		echo "the read-back passed a truncated Liberty"; exit 1; fi
 	@grep -q '^FAIL typical model read' $(C0_VIEWS_FAULT)/check_views.log
 
+# and on the stepping's view set with a fast model that carries the slow corner's clock-to-output delays
+C0_VIEWS_ORDER_FAULT := $(C0)/views-order-fault
+
+.PHONY: check-views-c0-order-fault
+
+check-views-c0-order-fault: views-c0 | $(BUILD)/logs
+	$(call plant_order_fault,$(C0_VIEWS_ORDER_FAULT),$(C0),$(views-c0_files),$(C0)/views)
+	@$(call expect_order_failure,$(C0_VIEW_ENV),$(C0_VIEWS_ORDER_FAULT))
+
 # make signoff: the stepping's build, sign-off run and own checks beside the released revisions'
 SIGNOFF_FLAGS_C0 = $(SIGNOFF_FLAGS)
 SIGNOFF_RUNS += $(TOP)_c0.toml:$(SIGNOFF_FLAGS_C0):$(C0)/signoff
-OWN_CHECKS += views-c0 check-views-c0 check-views-c0-fault checks-c0 checks-c0-faults
+OWN_CHECKS += views-c0 check-views-c0 check-views-c0-fault check-views-c0-order-fault checks-c0 checks-c0-faults
 
 signoff: $(C0)/final.gds $(C0)/final.png $(C0)/spares.png $(C0)/synth.v

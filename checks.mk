@@ -308,7 +308,7 @@ SIGNOFF_FLAGS_BASE = $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_ECO = $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_GRADE = $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_B0 = $(SIGNOFF_FLAGS)
-OWN_CHECKS := views check-views check-views-fault views-eco check-views-eco views-grade check-views-grade \
+OWN_CHECKS := views check-views check-views-fault check-views-order-fault views-eco check-views-eco views-grade check-views-grade \
 	views-b0 check-views-b0 checks checks-faults checks-eco checks-eco-faults checks-grade checks-grade-faults \
 	checks-b0 checks-b0-faults check-b0-count-grade check-b0-synth-equivalence check-b0-synth-equivalence-fault \
 	check-b0-equivalence-cut-fault b0-bench b0-bench-released b0-bench-undo

@@ -56,6 +56,31 @@ $(eval $(call view_set,views-eco,$(ECO),$(ECO_VIEW_ENV)))
 $(eval $(call view_set,views-grade,$(GRADE),$(GRADE_VIEW_ENV)))
 $(eval $(call view_set,views-b0,$(B0),$(B0_VIEW_ENV)))
 
+# plant a fast model that carries the slow corner's clock-to-output delays, as a model written with several
+# corners loaded would: fault folder, database folder, files of the view set, its views folder
+define plant_order_fault
+rm -rf $(1) && mkdir -p $(1)/views && ln -s $(abspath $(2)/final.def) $(1)/final.def && \
+	for file in $(abspath $(3)); do ln -s $$file $(1)/views/; done && rm $(1)/views/$(TOP)_fast.lib && \
+	python3 checks/liberty_fault.py --slow-clock-to-output $(4)/$(TOP)_slow.lib $(4)/$(TOP)_fast.lib \
+	$(1)/views/$(TOP)_fast.lib
+endef
+
+# the read-back must then fail on the order of the corners' delays and on nothing else: environment, fault folder
+define expect_order_failure
+if ( $(call check_view_set,$(1),$(2),$(2)/check_views.log) ); then \
+	echo "the read-back passed a fast model with the slow clock-to-output"; exit 1; fi; \
+	grep -q '^FAIL delay tables typical > fast' $(2)/check_views.log && \
+	test "$$(grep -c '^FAIL ' $(2)/check_views.log)" -eq 2 && grep -qx 'FAIL views, 1 failed' $(2)/check_views.log
+endef
+
+VIEWS_ORDER_FAULT := $(BUILD)/views-order-fault
+
+.PHONY: check-views-order-fault
+
+check-views-order-fault: views | $(BUILD)/logs
+	$(call plant_order_fault,$(VIEWS_ORDER_FAULT),$(BUILD),$(views_files),$(VIEWS))
+	@$(call expect_order_failure,$(BASE_VIEW_ENV),$(VIEWS_ORDER_FAULT))
+
 # the read-back must fail on a view set whose typical Liberty is cut in half
 VIEWS_FAULT := $(BUILD)/views-fault
 

@@ -122,6 +122,16 @@ timing model with its pins and with delays that fall from slow to fast, each
 parasitic file on the netlist with no loaded net left out, and each
 constraint file with the clocks and periods of its revision.
 
+Each timing model is written in a session of its own, since with several
+corners loaded the fast model would take the slow corner's clock-to-output
+delays and hide hold misses at the top. Two fault runs each on the base's
+and the C0 stepping's view sets show the read-back failing: ``make
+check-views-fault`` and ``make check-views-c0-fault`` cut the typical model
+in half, which fails its reading, and ``make check-views-order-fault`` and
+``make check-views-c0-order-fault`` give the fast model the slow model's
+clock-to-output tables (``checks/liberty_fault.py``), which must fail the
+order of the delays from typical to fast and nothing else.
+
 .. list-table::
    :header-rows: 1
 

@@ -71,6 +71,10 @@ peaked at 25.4 GB of the machine's 47 GB, and every figure of the five
 revisions equalled the table below (`runs/signoff-4.rst`). Five sign-offs
 one after another fit a session of eight hours with room when the release
 starts within the session's first hour.
+Commits after it add a second fault run of the views' read-back, a fast
+model with the slow corner's clock-to-output delays, on the base's and the C0
+stepping's views (integration notes, Views), and change no layout, view or
+figure.
 
 Release 1.2 is commit `f467d2f` and holds all four revisions. The run
 `signoff-3` was `make release` from a clean checkout of that commit, with
@@ -205,6 +209,8 @@ a clean checkout:
     make check-grade-rounds  # each round's netlist proved equal to the frozen base netlist
     make views     # hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode
     make views-eco # the same for the ECO revision (make views-grade, make views-b0, make views-c0 for the others)
+    make check-views-order-fault  # the views' read-back must fail on a fast model with the slow
+                   # clock-to-output delays (make check-views-c0-order-fault on the C0 stepping's views)
     make signoff   # all five revisions to GDS, the whole sign-off of each one after another, the views and
                    # the project's own checks with their fault runs
     make release   # make signoff with the release bars on every sign-off run
