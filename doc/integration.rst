@@ -276,6 +276,15 @@ recorded as ``c0-1``) are earlier than the base's: ``core_clk`` 253.8,
 173.7, 134.4 and 114.1 ps at slow, typical and fast. The chip's partner
 registers move by the difference when it takes the C0 views.
 
+Hold inside the block is signed off on the block alone, with 8 ps of
+uncertainty. The worst hold slack at FF is 5.6 ps in the base and 9.45 ps
+in the ECO revision (``signoff-1``), 8.0 ps in the speed grade (``eco-3``)
+and the B0 stepping (``eco-4``) and 6.5 ps in the C0 stepping (``c0-1``).
+Flat timing of the chip, with the block's netlist and parasitics inside it,
+sees other slews and loads at the block's ports and can read that hold a few
+picoseconds worse than the block alone. No flat timing of a chip was run for
+the block, so these slacks are all the room that it leaves for that.
+
 .. list-table::
    :header-rows: 1
 
