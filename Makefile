@@ -142,3 +142,5 @@ include tests.mk
 include checks.mk
 include views.mk
 include c0.mk
+include eco/c1.mk
+include eco/c1_bench.mk

@@ -6,10 +6,14 @@ B0_BENCH_TOP := $(TOP)_tb
 B0_BENCH_THREADS := 4
 B0_BENCH_DATA := $(wildcard tests/cases/*)
 
-# runs of the stepping's design file, named by test, with the spaces inside a run written as colons
-B0_RUNS := $(shell python3 -c 'import json, sys; print(" ".join(":".join(run.split()) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(B0_DESIGN))
-B0_TESTS := $(foreach run,$(B0_RUNS),$(patsubst +test=%,%,$(firstword $(subst :, ,$(run)))))
-b0_plusargs = $(subst :, ,$(filter +test=$(1) +test=$(1):%,$(B0_RUNS)))
+# runs of a design file, named by test, with the spaces inside a run written as colons
+bench_runs = $(shell python3 -c 'import json, sys; print(" ".join(":".join(run.split()) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
+bench_tests = $(foreach run,$(1),$(patsubst +test=%,%,$(firstword $(subst :, ,$(run)))))
+bench_plusargs = $(subst :, ,$(filter +test=$(2) +test=$(2):%,$(1)))
+
+B0_RUNS := $(call bench_runs,$(B0_DESIGN))
+B0_TESTS := $(call bench_tests,$(B0_RUNS))
+b0_plusargs = $(call bench_plusargs,$(B0_RUNS),$(1))
 
 # the bench's failure at the erratum, and every line that the directed test may print
 B0_ERRATUM_FAILURE := 'BENCH FAIL reset_edges: core then phy at [-+]*[0-9]*: EVENTS reads 0x4'
@@ -48,13 +52,15 @@ b0-bench-undo: $(B0_BENCH)/undo.f $(B0_BENCH_DATA)
 	@$(call expect_failure,$(call b0_run,$<,reset_edges),$(B0_BENCH)/undo/reset_edges.log,$(B0_ERRATUM_FAILURE))
 	@$(call b0_only_directed_failures,$(B0_BENCH)/undo/reset_edges.log)
 
-# one run on the fixed RTL, which passes when its last line is BENCH PASS
+# one run, which passes when its last line is BENCH PASS: command, log, test, stamp
+bench_pass = start=$$(date +%s%N); \
+	$(1) > $(2) 2>&1; status=$$?; \
+	echo "$(3): $$(tail -1 $(2)), $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	test $$status -eq 0 && tail -1 $(2) | grep -qx 'BENCH PASS' && touch $(4)
+
 $(B0_BENCH)/fixed/%.passed: $(B0_BENCH)/fixed.f $(B0_BENCH_DATA)
 	@mkdir -p $(@D)
-	@start=$$(date +%s%N); \
-	$(call b0_run,$<,$*) > $(@D)/$*.log 2>&1; status=$$?; \
-	echo "$*: $$(tail -1 $(@D)/$*.log), $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
-	test $$status -eq 0 && tail -1 $(@D)/$*.log | grep -qx 'BENCH PASS' && touch $@
+	@$(call bench_pass,$(call b0_run,$<,$*),$(@D)/$*.log,$*,$@)
 
 # the runs go one at a time, because each takes all the bench threads
 .NOTPARALLEL: b0-bench
