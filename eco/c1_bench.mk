@@ -8,6 +8,10 @@ C1_TESTS := $(call bench_tests,$(C1_RUNS))
 
 c1_run = $(call sim_threads_command,$(1),$(B0_BENCH_TOP),1,$(B0_BENCH_THREADS)) $(call bench_plusargs,$(C1_RUNS),$(2))
 
+# the directed test alone; in the design file's runs it closes reset_edges, since sign-off takes twelve runs at most
+C1_DIRECTED := +test=peak_event +seed=13
+c1_directed = $(call sim_threads_command,$(1),$(B0_BENCH_TOP),1,$(B0_BENCH_THREADS)) $(C1_DIRECTED)
+
 # the erratum's stale peak, and every line that the directed test may print at a sop offset
 C1_ERRATUM_FAILURE := 'BENCH FAIL peak_event: [a-z_0-9]* at sop offset [0-9]*: stale PEAK after EVENTS'
 c1_only_directed_failures = ! grep 'BENCH FAIL' $(1) | grep -v -e 'BENCH FAIL peak_event: [a-z_0-9]* at sop offset [0-9]*: ' \
@@ -34,11 +38,11 @@ $(C1_BENCH)/undo.f: $(C1_SOURCES)/patched $(C1_UNDO_PATCH)
 
 # the erratum must fail the peak_event run on logic revision 2, with no failure outside its offsets
 c1-bench-released: $(C1_BENCH)/released.f $(B0_BENCH_DATA)
-	@$(call expect_failure,$(call c1_run,$<,peak_event),$(C1_BENCH)/released/peak_event.log,$(C1_ERRATUM_FAILURE))
+	@$(call expect_failure,$(call c1_directed,$<),$(C1_BENCH)/released/peak_event.log,$(C1_ERRATUM_FAILURE))
 	@$(call c1_only_directed_failures,$(C1_BENCH)/released/peak_event.log)
 
 c1-bench-undo: $(C1_BENCH)/undo.f $(B0_BENCH_DATA)
-	@$(call expect_failure,$(call c1_run,$<,peak_event),$(C1_BENCH)/undo/peak_event.log,$(C1_ERRATUM_FAILURE))
+	@$(call expect_failure,$(call c1_directed,$<),$(C1_BENCH)/undo/peak_event.log,$(C1_ERRATUM_FAILURE))
 	@$(call c1_only_directed_failures,$(C1_BENCH)/undo/peak_event.log)
 
 $(C1_BENCH)/fixed/%.passed: $(C1_BENCH)/fixed.f $(B0_BENCH_DATA)

@@ -27,8 +27,7 @@
       "+test=both_resets +seed=9 +verilator+rand+reset+2",
       "+test=lite_phase +seed=10",
       "+test=random +seed=11 +verilator+rand+reset+2",
-      "+test=reset_edges +seed=12",
-      "+test=peak_event +seed=13"
+      "+test=reset_edges +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

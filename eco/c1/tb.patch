@@ -36,7 +36,17 @@
      write_register(CONFIG, 32'hffff_ffff);
      expect_register(CONFIG, 32'hffff_ffff, 32'h71, "CONFIG after writing ones");
      write_register(CONFIG + 12'd3, 32'h0000_0010);
-@@ -2372,7 +2374,7 @@
+@@ -2282,6 +2284,9 @@
+       end
+     end
+     wait_quiet("discard event across both resets");
++
++    // sounding event against PEAK over every sop phase, run here since sign-off takes twelve runs at most
++    test_peak_event();
+   endtask
+ 
+   // Both resets are held about as long as the minimum allows, the second asserted offset core
+@@ -2372,7 +2377,7 @@
        value = {25'd0, 3'(2 + random_below(6)), 3'd0, 1'(random_below(2))};
        write_register(CONFIG, value);
        expect_register(CONFIG, 32'hffff_ffff, value, "CONFIG written in the first lite cycle");
@@ -45,7 +55,7 @@
        lite_random = 1;
        use_config(sounding);
        send_expected(sounding, 0);
-@@ -2420,6 +2422,168 @@
+@@ -2420,6 +2425,168 @@
      end
    endtask
  
@@ -122,7 +132,7 @@
 +    bit sent;
 +    bit old_seen;
 +    string where;
-+    previous = last_peak[13:0];
++    previous = reports_since_reset > 0 ? last_peak[13:0] : 14'd0;
 +    peak = sounding.words[0][45:32];
 +    where = $sformatf("%s at sop offset %0d", sounding.name, offset);
 +    busy = 1'b0;
@@ -214,7 +224,7 @@
    initial begin
      $timeformat(-9, 3, " ns", 12);
      void'($value$plusargs("test=%s", test_name));
-@@ -2469,6 +2633,7 @@
+@@ -2469,6 +2636,7 @@
        "lite_phase": test_lite_phase();
        "reset_edges": test_reset_edges();
        "random": test_random();
