@@ -110,13 +110,17 @@ check-c0-area-fault:
 		$(CHECK_DIR)/c0/area-fault/slvt.txt,'^FAIL SLVT share within the requirement ceiling')
 
 # skew, insertion delay and slew at every pin of both trees, in both modes at both corners, under the stepping's bar
-check-c0-clocks:
-	@$(call need_files,$(C0)/final.odb)
-	@mkdir -p $(CHECK_DIR)/c0/clocks
+# (the C1 stepping's check, on the same constraints, shares the recipe)
+check-c0-clocks: stepping_database := $(C0)/final.odb
+check-c0-clocks: stepping_clocks := $(CHECK_DIR)/c0/clocks
+
+check-c0-clocks check-c1-clocks:
+	@$(call need_files,$(stepping_database))
+	@mkdir -p $(stepping_clocks)
 	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-		$(call eco_clock_check,$(C0_PERIOD),$(C0)/final.odb,$$corner,constraints/c0/$$mode.sdc,$(CHECK_DIR)/c0/clocks/$$mode-$$corner.txt) \
-			> $(CHECK_DIR)/c0/clocks/$$mode-$$corner.log 2>&1 || status=1; \
-		cat $(CHECK_DIR)/c0/clocks/$$mode-$$corner.txt || status=1; \
+		$(call eco_clock_check,$(C0_PERIOD),$(stepping_database),$$corner,constraints/c0/$$mode.sdc,$(stepping_clocks)/$$mode-$$corner.txt) \
+			> $(stepping_clocks)/$$mode-$$corner.log 2>&1 || status=1; \
+		cat $(stepping_clocks)/$$mode-$$corner.txt || status=1; \
 	done; done; exit $$status
 
 # the stepping's constraints with a bar of 50 ps, which its tree misses

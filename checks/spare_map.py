@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import subprocess
 import sys
@@ -54,6 +55,9 @@ def main():
     parser.add_argument("--distance", type=float, help="largest distance from a register to each kind of spare, um; "
                         "default: the flow settings")
     parser.add_argument("--registers", help="write every register's distance to each kind of spare to this file")
+    parser.add_argument("--kept", help="registers whose distances are also given apart, such as u_lite_regs.*")
+    parser.add_argument("--used", action="store_true", help="spares may be wired into the logic by a metal change; "
+                        "distances count the free ones")
     parser.add_argument("--remove-groups", nargs=3, metavar=("COUNT", "INPUT", "OUTPUT"))
     args = parser.parse_args()
 
@@ -83,6 +87,7 @@ def main():
     tied_high = set(floorplan.tcl_list(settings["spare_tied_high"]))
     limit = args.distance if args.distance is not None else float(settings["spare_distance"])
 
+    used = {}
     groups = defaultdict(dict)
     for name, component in design["components"].items():
         match = SPARE.match(name)
@@ -124,6 +129,14 @@ def main():
             if kind in ties:
                 continue
             master = cells[component[0]]
+            inputs = sorted(master["pins"] - master["outputs"] - SUPPLY)
+            loads = [term for pin in master["outputs"] for term in design["nets"].get(net_of.get((name, pin)), [])
+                     if term != (name, pin)]
+            if args.used and (loads or any(net_of.get((name, pin)) not in (low, high) for pin in inputs)):
+                tied = [pin for pin in inputs if net_of.get((name, pin)) in (low, high, None)]
+                used[name] = (kind, component, tied, len(loads))
+                continue
+            master = cells[component[0]]
             for pin in sorted(master["pins"] - master["outputs"] - SUPPLY):
                 expected = high if kind in tied_high else low
                 if expected is None or net_of.get((name, pin)) != expected:
@@ -138,7 +151,22 @@ def main():
                 faults.append(f"{tie} drives no net")
             elif outsiders:
                 faults.append(f"{net} reaches {len(outsiders)} pins outside the group, such as {outsiders[0]}")
-        report.check(f"{prefix} ties", not faults, f"low on {low}, high on {high}" if not faults else "; ".join(faults[:3]))
+        in_use = sorted(name for name in members if name in used)
+        report.check(f"{prefix} ties", not faults, (f"low on {low}, high on {high}" if not faults else "; ".join(faults[:3]))
+                     + (f"; in use: {', '.join(in_use)}" if in_use else ""))
+
+    if args.used:
+        print(f"\n{'used spare':22} {'kind':5} {'x':>9} {'y':>9}  wiring")
+        for name in sorted(used, key=floorplan.natural):
+            kind, component, tied, loads = used[name]
+            x, y = centre(component, cells)
+            master = cells[component[0]]
+            pins = ", ".join(f"{pin} {net_of.get((name, pin))}" for pin in sorted(master["pins"] - SUPPLY))
+            print(f"{name:22} {kind:5} {x / dbu:9.3f} {y / dbu:9.3f}  {pins}")
+        faults = [f"{name} keeps {', '.join(tied)} on its tie net" if tied else f"{name} drives nothing"
+                  for name, (kind, component, tied, loads) in used.items() if tied or not loads]
+        report.check("used spares wired", not faults, f"{len(used)} used, every input on a logic net and every output "
+                     f"driving a pin" if not faults else "; ".join(faults[:3]))
 
     scan = [name for members in groups.values() for name, (_, component) in members.items() if component[0].startswith("SDF")]
     report.check("spare flops without scan", not scan, f"{len(scan)} scan cells among the spares")
@@ -163,8 +191,8 @@ def main():
     # distance from every register to the nearest spare of each kind
     spares = defaultdict(list)
     for members in groups.values():
-        for kind, component in members.values():
-            if kind in mix:
+        for name, (kind, component) in members.items():
+            if kind in mix and name not in used:
                 spares[kind].append(centre(component, cells))
     registers = {name: centre(component, cells) for name, component in design["components"].items()
                  if REGISTER.match(component[0]) and not SPARE.match(name)}
@@ -178,7 +206,7 @@ def main():
         places = spares.get(kind, [])
         distances[kind] = {name: min((abs(x - px) + abs(y - py) for px, py in places), default=float("inf")) / dbu
                            for name, (x, y) in registers.items()}
-    print(f"\n{'kind':6} {'largest um':>10} {'mean um':>8}  farthest register")
+    print(f"\n{'kind':6} {'largest um':>10} {'mean um':>8}  farthest register{', free spares only' if args.used else ''}")
     for kind in mix:
         values = distances[kind]
         farthest = max(values, key=values.get)
@@ -190,6 +218,14 @@ def main():
         beyond = sum(1 for value in values.values() if value > limit)
         report.check(f"{kind} near every register", beyond == 0,
                      f"largest {values[farthest]:.1f} um at {farthest}, {beyond} of {len(values)} registers beyond {limit:.1f} um")
+
+    if args.kept:
+        kept = [name for name in registers if fnmatch.fnmatchcase(name, args.kept)]
+        report.check("kept registers found", bool(kept), f"{len(kept)} registers match {args.kept}")
+        for kind in mix:
+            farthest = max(kept, key=distances[kind].get, default=None)
+            if farthest:
+                print(f"{kind:6} {distances[kind][farthest]:10.1f} um at most from {args.kept}, at {farthest}")
 
     if args.registers:
         with open(args.registers, "w") as table:

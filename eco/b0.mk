@@ -81,10 +81,11 @@ B0_CHANGED_REGISTERS := 'u_lite_regs.u_want_sync.stage1' 'u_lite_regs.u_want_syn
 # the patched netlist against the fixed RTL's synthesis, which has no scan: scan enable held low, scan outputs off,
 # and no rule on pulses, since the scan inputs of the patched netlist read registers that no reader in the
 # synthesis reads
-b0_synth_equivalence = python3 checks/eco_equivalence.py --golden $(B0_SYNTH)/synth.v --netlist $(1) --work $(2) \
+synth_equivalence = python3 checks/eco_equivalence.py --golden $(3) --netlist $(1) --work $(2) \
 	--remove-ports $(SCAN_OUTPUTS) --top $(TOP) --job $(EQUIV_ECO_JOB) --libraries $(EQUIV_LIBS) --clocks $(EQUIV_CLOCKS) \
 	--constants $(SCAN_ENABLE)=0 --budget $(EQUIV_BUDGET_SECONDS) --threads $(CHECK_THREADS) \
 	--prove "$(call equiv_command,job.yaml)"
+b0_synth_equivalence = $(call synth_equivalence,$(1),$(2),$(B0_SYNTH)/synth.v)
 
 .PHONY: check-b0-synth-equivalence check-b0-synth-equivalence-fault check-b0-equivalence-cut-fault
 

@@ -29,9 +29,33 @@ dict for {group corners} $groups {
         [expr {$x1 + $margin}] [expr {$y1 + $margin}]
 }
 
+# a spare wired into the logic by a metal change, found by an input off its group's tie nets, gets an M8 mark
+set used 0
+set mark [expr {6 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> group] || [string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && ![regexp "^spare_${group}_(low|high)\$" [$net getName]]} {
+            set box [$inst getBBox]
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] [expr {[$box xMin] - $mark}] \
+                [expr {[$box yMin] - $mark}] [expr {[$box xMax] + $mark}] [expr {[$box yMax] + $mark}]
+            puts "used spare [$inst getName]"
+            incr used
+            break
+        }
+    }
+}
+
 # placed cells and macros with the marks, wiring left out
 set options {}
-foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8} {
+set hidden {Nets/Power Nets/Ground Nets/Signal Nets/Clock Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7}
+if {!$used} {
+    lappend hidden Layers/M8
+}
+foreach control $hidden {
     lappend options -display_option [list $control false]
 }
 save_image -resolution 0.25 {*}$options $::env(BUILD_DIR)/spares.png
