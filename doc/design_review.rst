@@ -290,3 +290,131 @@ The reviewer also found sound the register clock pins near 67 ps at SS, the
 divider branch near 53 ps at SS, hold into the macros at FF, closure at
 769.2 ps within the frozen outline (the speed grade needed 10 um2 more cells
 and 9.0% SLVT), and IR drop of 1.24% at that clock.
+
+Functional review of logic revision 2
+-------------------------------------
+
+The RTL of logic revision 2 was read against the requirements, the
+specification and the interface document, and exercised by the B0
+stepping's twelve bench runs, by new model cases and by a short extra
+simulation. One fault of low severity was shown. It is an erratum of logic
+revisions 1 and 2 (Cahir-CSIR interface, Errata) and is fixed in the C1
+stepping by a metal-only ECO on the spare cells of the C0 stepping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FR-2
+     - After a sounding of P = 8192 is reported and EVENTS cleared, a
+       sounding of P = 46 starts while software reads EVENTS and PEAK in
+       turn, 3 ``lite_clk`` cycles a read. The first EVENTS read with bit 1
+       set is followed by a PEAK read of the old 8192 in 4 of 8 trials with
+       the sop moved by one ``phy_clk`` cycle each. EVENTS[1] is set from
+       the dispatcher's start, while the scaler loads PEAK when its square
+       root ends, 14 to 15 ``core_clk`` cycles later, and the interface
+       document defined PEAK as the report peak of the last started
+       sounding.
+     - low
+     - In the C1 stepping EVENTS[1] is set from the scaler's PEAK load.
+       Logic revisions 1 and 2 list the erratum with a software wait.
+     - the directed test ``peak_event`` of the C1 stepping, which reads
+       STATUS, EVENTS and PEAK back to back over 64 sop offsets with two
+       peaks in turn. It closes bench run ``test=reset_edges`` and passes on
+       logic revision 3 (``make c1-bench``). Run alone it fails on revision
+       2 in 12 of 128 soundings (``make c1-bench-released``) and on a mutant
+       that undoes the fix (``make c1-bench-undo``)
+
+The functional review also found the twelve bench runs of the B0 stepping
+consistent with the documents, and so were model cases of 1, 17, 56, 81 and
+242 tones in groups of 16 (every remainder class), 1 tone in groups of 4 and
+1,024 grouped tones at both group sizes, at codebooks (4,2) to (9,7), and ten
+soundings with ``m_axis_tready`` high in 3% and then 50% of cycles.
+It read AXI4-Lite ordering, same-cycle read and write, a W1C write against a
+set event, strobes, unmapped addresses, setting, masking and clearing of the
+interrupt, both four-phase handshakes under each reset alone and both
+together, the Gray crossing of DISCARDS at wrap, and the FR-1 fix, which
+cannot mask a real discard, and found them consistent too. It did not check
+the lane arithmetic beyond the model comparisons, REPORTS at wrap or test
+mode, and it ran no gate-level or timed simulation.
+
+Review of the C1 stepping plan
+------------------------------
+
+The C1 section of the plan was read against the requirements, together with
+the RTL of logic revision 2, the run records of the C0 stepping, its spare
+map and the frozen comparison of the sign-off command. Four faults were
+shown, and the plan was changed for each before the stepping was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1-1
+     - The plan routed the one-cycle PEAK load strobe to the event register
+       in the lite domain. ``lite_clk`` rises on every second ``core_clk``
+       edge, so in about half of all soundings, by the phase of the sop, no
+       ``lite_clk`` edge takes the strobe and EVENTS[1] is never set.
+     - medium
+     - The strobe replaces the start only at ``started_q`` and
+       ``started_stretch``, the ``core_clk`` registers that hold the event
+       for two core cycles. The path from the stretch register to EVENTS is
+       unchanged.
+     - the directed test over every ``phy_clk`` phase of the sop
+       (``make c1-bench``, ``make c1-bench-released``,
+       ``make c1-bench-undo``), and sign-off of the new ``core_clk`` path
+       at 769.2 ps (run ``c1-1``)
+   * - C1-2
+     - ``start_q`` in the dispatcher and ``started_q`` in ``lite_regs`` both
+       hold ``core_reset_n & start``, so synthesis can share their reset
+       gate. Moving the input of that gate to the strobe would move
+       ``start_q``, which clears the busy flag, and STATUS[4] would no
+       longer follow the start.
+     - medium
+     - Where the gate is shared, the new term gets a spare gate of its own.
+       STATUS[4] and ``start_q`` stay at the start.
+     - the proof of the C1 netlist against the C0 netlist with only the
+       next state of the two event registers and the ID read data left out
+       (``make check-c1-equivalence``)
+   * - C1-3
+     - The ID bit needs an OR2 and the event may need an AND2, and the only
+       spare group near ``lite_regs`` is 58 um from the next. Using it
+       leaves registers of ``lite_regs`` farther than the 45 um of the
+       specification from a spare of those kinds, where both logic fixes so
+       far lay. The spare check of C0 would also fail on C1, because used
+       spares leave their tie nets.
+     - low
+     - Spares are chosen so that ``lite_regs`` keeps one of each kind
+       within 45 um wherever timing allows. The spare report of C1 marks
+       the used cells and states any kind that is then farther, and the
+       integration notes say so.
+     - the spare report of C1 (``make check-c1-spares``), and sign-off at
+       769.2 ps (run ``c1-1``)
+   * - C1-4
+     - STATUS[4] rises one cycle after the start and PEAK loads about 15
+       cycles after it, so a driver that polls STATUS[4] and then reads
+       PEAK still reads the previous P.
+     - low
+     - The interface document defines PEAK as valid once EVENTS[1] is set
+       and gives the lead of STATUS[4].
+     - the directed test, which reads STATUS[4] too (``make c1-bench``)
+
+The review also checked and found sound that a core reset between the
+start and the PEAK load sets no event and clears the rest, that starts lie
+at least about 220 cycles apart against the load's 15, that the load also
+happens when P is 0, that the path of the ID register has a ``lite_clk``
+period, that hold at FF improves on every new path, and that the frozen
+comparison of base layers holds that no cell is added, removed, moved or
+resized. Two whole sign-offs side by side do not fit the machine's memory
+(2 x 23.2 GB and the project's checks), so the release plan measures one at 8
+jobs instead.

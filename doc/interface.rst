@@ -300,7 +300,7 @@ Word addresses, 32-bit registers. Reset values apply after ``core_rst_n``.
    * - 0x000
      - ID
      - RO
-     - 0xC5C1_0002
+     - 0xC5C1_0003
      - [31:16] block identifier, 0xC5C1. [15:0] logic revision, as in the
        table below.
    * - 0x004
@@ -320,7 +320,8 @@ Word addresses, 32-bit registers. Reset values apply after ``core_rst_n``.
      - W1C
      - 0
      - [0] report_sent: the last word of a report left the stream.
-       [1] sounding_started: the core started a sounding.
+       [1] sounding_started: the core started a sounding and loaded its
+       report peak into PEAK.
        [2] discard: the PHY side discarded a sounding.
    * - 0x010
      - IRQ_ENABLE
@@ -351,7 +352,8 @@ Word addresses, 32-bit registers. Reset values apply after ``core_rst_n``.
      - PEAK
      - RO
      - 0
-     - [13:0] report peak P of the last started sounding
+     - [13:0] report peak P of the last started sounding, valid once
+       EVENTS[1] is set
 
 The logic revision tells software which logic it runs on. The base, ECO and
 speed grade revisions share one logic and read the same value.
@@ -371,6 +373,10 @@ speed grade revisions share one logic and read the same value.
      - B0 stepping (1.3 GHz), with the discard event erratum fixed, and C0
        stepping (one die for 1.15, 1.2 and 1.3 GHz), the same logic laid
        out afresh
+   * - 0xC5C1_0003
+     - 3
+     - C1 stepping (1.3 GHz), the C0 die after a metal-only change that
+       fixes the previous peak erratum
 
 Events are set by one-cycle conditions in the core or PHY domain and held
 until software clears them, so none is missed between ``lite_clk`` edges, and
@@ -378,6 +384,19 @@ each write to EVENTS or CONFIG acts once. The discard event is not set by
 the count's return to 0 at a PHY reset. Status reads of core values can
 differ by one ``core_clk`` cycle between a zero-delay simulation and the
 hardware, because the lite registers are clocked through the divider.
+
+EVENTS[1] is set when the amplitude scaler loads the report peak of the
+sounding into PEAK. The load is held for two ``core_clk`` cycles, so the next
+``lite_clk`` edge sets the event one or two ``core_clk`` cycles after the
+load, whatever the phase of the sounding's start. PEAK is therefore valid once
+EVENTS[1] is set, and it holds the report peak of the sounding that set the
+event until the next sounding's load. STATUS[4] rises when the core starts
+the sounding, about 14 ``core_clk`` cycles before PEAK is loaded. A driver
+that polls STATUS[4] and then reads PEAK can read the previous P, and it must
+wait for EVENTS[1] instead. A sounding cut short by a core reset before the
+PEAK load sets no event, unless the core takes it again after the release
+(specification, Resets). Logic revisions 1 and 2 set the event at the start
+(see Errata).
 
 Resets
 ------
@@ -392,8 +411,22 @@ copy). The specification gives what each reset alone does.
 Errata
 ------
 
-The errata below are those of logic revision 1. Logic revision 2 (the B0 and
-C0 steppings) has none.
+Each erratum below names the logic revisions that have it. Logic revision 3
+(the C1 stepping) has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - erratum
+     - logic revisions
+     - fixed in
+   * - discard event after a PHY reset that follows a core reset
+     - 1 (ID 0xC5C1_0001: base, ECO revision, speed grade)
+     - 2 (B0 and C0 steppings)
+   * - previous peak read after the sounding event
+     - 1 and 2 (ID 0xC5C1_0001 and 0xC5C1_0002: base, ECO revision, speed
+       grade, B0 and C0 steppings)
+     - 3 (C1 stepping)
 
 Discard event after a PHY reset that follows a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -427,3 +460,46 @@ that it follows the request at all times, as the count's own synchronizers
 do. The specification (B0 stepping) gives the reason that no real discard is
 masked.
 
+Previous peak read after the sounding event
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In logic revisions 1 and 2 (ID reads 0xC5C1_0001 or 0xC5C1_0002) a PEAK read
+that follows an EVENTS read with bit 1 (sounding_started) set can return the
+report peak of the previous sounding. It happens only when the two reads come
+close together after the start of a sounding, as reads back to back (3
+``lite_clk`` cycles apart) do. STATUS[4] and EVENTS[1] rise together in these
+revisions, so a driver that polls either of them is affected.
+
+The cause is the source of the event. EVENTS[1] is set from the dispatcher's
+start, while the amplitude scaler loads PEAK only when the square root of the
+sounding's squared peak ends, 14 ``core_clk`` cycles after it takes the
+start.
+
+Software that reads PEAK after the event waits at least 4 ``lite_clk`` cycles
+from the end of the EVENTS read that shows bit 1 (the cycle in which
+``s_axil_rvalid`` and ``s_axil_rready`` are both high) before it issues the
+PEAK read. A driver that takes the event from ``irq`` reads EVENTS first and
+waits in the same way. The wait follows from the timing below, counted in
+``core_clk`` cycles from the edge on which the scaler takes the start:
+
+- The event is held in the two cycles after that edge, so the ``lite_clk``
+  edge at cycle 1 or 2 sets EVENTS[1], by the phase of ``lite_clk``.
+- A read takes its data on the ``lite_clk`` edge after its address is
+  accepted (see AXI4-Lite). The first EVENTS read that shows the event
+  takes its data no earlier than cycle 3 or 4.
+- PEAK is loaded at cycle 14, and reads take the new value on the
+  ``lite_clk`` edges of the same phase from cycle 15 or 16 on.
+- The PEAK read's address must therefore be accepted at least 12
+  ``core_clk`` cycles, or 6 ``lite_clk`` cycles, after that of the EVENTS
+  read. The slave accepts the next address one cycle after a read's
+  response is taken, so back-to-back reads are 3 ``lite_clk`` cycles apart,
+  and a wait of 3 cycles gives exactly the 6 needed. The fourth cycle is
+  margin.
+
+Delays in the interconnect only lengthen the gap at the pins, so a wait of 4
+``lite_clk`` periods counted by the CPU is enough (6.2 ns at 1.3 GHz,
+7.0 ns at 1.15 GHz). The wait rests on the timing of the RTL and of the
+slave, and no test of the project exercises it.
+
+The C1 stepping (logic revision 3) sets the event from the PEAK load instead
+of the start. The specification (C1 stepping) gives the reason.

@@ -15,8 +15,10 @@ AXI4-Lite.
 The design is one flat level, ``cahir_csir``, in ASAP7. The base revision is
 closed at 1.15 GHz, the ECO revision at 1.2 GHz and the speed grade at
 1.3 GHz. The B0 stepping is the speed grade with one logic fix made by
-functional ECO. Ports and registers are specified in the Cahir-CSIR
-interface document.
+functional ECO. The C0 stepping lays out the same logic afresh with spare
+cells, and the C1 stepping makes a second logic fix on that layout in metal
+alone. Ports and registers are specified in the Cahir-CSIR interface
+document.
 
 Data flow
 ---------
@@ -1542,3 +1544,115 @@ scan step grouped its loads. The slew repair step frees ``scan_en`` on the
 extracted routed layout, at SS, lets the tree's buffers be resized or
 buffered with a margin of 5% on the limits, and routes again the nets of the
 cells that changed. Fill and the final database start from its result.
+
+
+C1 stepping
+-----------
+
+The C1 stepping is the routed layout of the C0 stepping with a fix of the
+previous peak erratum (Cahir-CSIR interface, Errata) made in metal alone, on
+the C0 spare cells. It runs at 769.2 ps and reads 0xC5C1_0003 (logic
+revision 3) in the ID register. Its RTL and testbench are the B0 stepping's
+patched copies with a second patch applied after the first, so the released
+RTL, testbench and B0 patches stay as they are.
+
+Sounding event
+~~~~~~~~~~~~~~
+
+In logic revisions 1 and 2 EVENTS[1] is set from the dispatcher's ``start``,
+while the amplitude scaler loads PEAK only when the square root of the
+squared peak ends, 14 ``core_clk`` cycles after it takes ``start``. Software
+that sees the event and reads PEAK at once can read the previous sounding's
+P (Cahir-CSIR design review, FR-2). Logic revision 3 sets the event from
+the PEAK load itself. The strobe is the term that enables the PEAK register
+in the scaler (no ``start``, state ROOT and step 0), and it is high for one
+cycle in each sounding, also when P is 0.
+
+The strobe replaces ``start`` at the inputs of the two ``core_clk``
+registers in ``lite_regs`` that hold the event for two core cycles,
+``started_q`` and ``started_stretch``, so that one ``lite_clk`` edge takes it
+whatever the phase of the sop. A one-cycle strobe taken directly in the lite
+domain would be missed in about half of all soundings, because ``lite_clk``
+rises on every second ``core_clk`` edge (C1-1). The path from the stretch
+register to EVENTS[1] is unchanged, so the event is set one or two
+``core_clk`` cycles after PEAK is loaded.
+
+STATUS[4], the dispatcher's ``start_q`` and the clearing of LANE_CYCLES stay
+at ``start``. ``start_q`` and ``started_q`` both hold ``core_reset_n &
+start``, and synthesis can share that gate between them. Moving its input
+would move ``start_q``, which clears the busy flag behind STATUS[4], so the
+new term reaches the two event registers on its own and the shared logic is
+left alone (C1-2). STATUS[4] therefore rises 14 ``core_clk`` cycles before
+PEAK is loaded, and the interface document defines PEAK as valid once
+EVENTS[1] is set (C1-4). Starts lie about 220 cycles apart or more, so each
+load belongs to the sounding that started last. A core reset between the
+start and the load clears the scaler and both hold registers, and the
+sounding sets no event. Where the core takes its descriptor again after the
+release (Resets), the sounding sets the event when it runs again.
+
+The fix changes the next state of ``started_q`` and ``started_stretch`` and
+of bit 0 of the read data register, which returns the ID. It needs no new
+flip-flop.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Logic revision 3 is synthesized at 769.2 ps with the settings of the C0
+stepping, and the next state of every register and output in that netlist is
+compared with the C0 netlist by random simulation. Each register that
+differs is mended at one pin of its fan-in cone, its D pin or an input of a
+gate that feeds nothing else. The pin is moved to a net that already carries
+the wanted value, or to the output of one spare gate fed from nets of the C0
+netlist. The patch holds only new nets and pin connections. Spare inputs
+move from their tie nets to logic nets, spare outputs drive the new nets, and
+the mended pins move to those nets. A gate that loses its last load stays in
+place. The patch is a proposal, and two equivalence proofs decide. They
+compare the C1 netlist with the synthesis of logic revision 3, and with the
+C0 netlist with only the three changed next states left out.
+
+The round applies the patch to the routed database of the C0 stepping and
+routes again only the nets that it touched, incrementally. A metal change
+may use the layers as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - in the C1 stepping
+   * - cells and fill (base layers)
+     - kept: no cell is added, removed, moved or resized
+   * - M1 to M7 and the vias between them
+     - signal wiring of the touched nets may change, and every other net
+       keeps its wiring
+   * - M8 and M9
+     - kept, power only
+   * - power grid and clock tree
+     - kept
+
+Sign-off compares the layout with the final layout of the C0 stepping and
+holds ports, pins and their order, outline, base layers and clock tree, with
+M8 and M9 held as well. The new ``core_clk`` path from the scaler to the two
+hold registers is timed at 769.2 ps, and hold must be met at SS and FF
+without new cells. The path to the ID bit has a ``lite_clk`` period.
+
+Choice of spares
+~~~~~~~~~~~~~~~~
+
+A new gate takes the nearest free spare of its function whose use still
+leaves every register a free spare of that kind within the 45 um of the C0
+stepping (Spare cells). Where no spare does, it takes one that keeps the
+registers of ``lite_regs`` so served, because both logic fixes so far lay
+there (C1-3). Distances count from the centre of the gate's input drivers
+and its load, and for a buffer from its driver.
+
+A pin moved to a net whose driver lies more than 20 um away hangs on a spare
+buffer next to that driver, so that the driver's own paths keep their speed.
+At the placement estimate of the Spare cells section, 20 um of wire adds
+about 3.5 fF to the driver's load, or about 22 ps on an x1 output at SS.
+
+A used spare leaves its group's tie net, so the spare check of the C0
+stepping would fail on C1. The spare report of C1 marks the used cells,
+holds every other spare to its tie net, gives the distances of the free ones
+and states any kind that is then farther than 45 um from a register. The
+check of the C0 layout stays as it is. The patch and its result are recorded
+in the run record ``c1-1``.
