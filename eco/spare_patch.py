@@ -407,6 +407,9 @@ def main():
     loads = {net: list(entries) for net, entries in frozen.loads.items()}
     for register, gate, pin, old_net, net, how in rewires:
         loads[old_net].remove((gate, pin))
+    for gate in new_gates:
+        for net in gate["inputs"]:
+            loads.setdefault(net, []).append((gate["spare"], "input"))
     unloaded = sorted({old_net for register, gate, pin, old_net, net, how in rewires if not loads.get(old_net)})
     for net in unloaded:
         say("left in place without a load: %s, driver %s" % (net, frozen.driver[net][0]))
