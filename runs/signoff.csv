@@ -45,6 +45,21 @@ cahir_csir_c0,setup_slack_ns,0.031766
 cahir_csir_c0,synth_cells,101296
 cahir_csir_c0,timed_endpoints,52644
 cahir_csir_c0,wire_length_um,895601
+cahir_csir_c1,bench_report_cycles,32107
+cahir_csir_c1,bench_tone_cycles,230
+cahir_csir_c1,cell_area_um2,15027
+cahir_csir_c1,core_area_um2,41282.9
+cahir_csir_c1,die_area_um2,43081.9
+cahir_csir_c1,excepted_endpoints,763
+cahir_csir_c1,exceptions,20
+cahir_csir_c1,hold_slack_ns,0.006544
+cahir_csir_c1,max_delays_ns,12.3317
+cahir_csir_c1,period_ns,0.7692
+cahir_csir_c1,power_mw,293.363
+cahir_csir_c1,setup_slack_ns,0.031766
+cahir_csir_c1,synth_cells,101821
+cahir_csir_c1,timed_endpoints,52644
+cahir_csir_c1,wire_length_um,896000
 cahir_csir_eco,bench_report_cycles,32107
 cahir_csir_eco,bench_tone_cycles,230
 cahir_csir_eco,cell_area_um2,14840.9
