@@ -218,6 +218,16 @@ one.
      - 0
      - 112,518, 112,567, 112,600, 112,601 and 112,636
      - 14,837, 14,841, 14,847, 14,847 and 15,027
+   * - ``c1-1``
+     - ``9f3ac18``
+     - metal-only patch on C0's routed database, whole sign-off with ``--record`` at 8 jobs, SIGNOFF PASS
+     - +27.22; sign-off +31.8
+     - 0
+     - +6.58; sign-off +6.5 (FF)
+     - none
+     - 0
+     - 112,636
+     - 15,027
 
 Slacks of the ``eco-1`` row are at the ECO period of 833.3 ps, those of
 ``signoff-1`` at each revision's own period, base first, and those of
@@ -225,7 +235,9 @@ Slacks of the ``eco-1`` row are at the ECO period of 833.3 ps, those of
 at each revision's own period, and ``eco-4`` at 769.2 ps, and ``signoff-3``
 at each revision's own period, the B0 stepping at 769.2 ps, and ``c0-1`` at
 769.2 ps, the flow's after route repair and sign-off's where named, and
-``signoff-4`` at each revision's own period, both steppings at 769.2 ps. The ``eco-2`` slacks
+``signoff-4`` at each revision's own period, both steppings at 769.2 ps, and
+``c1-1`` at 769.2 ps, the flow's after the patch round and sign-off's where
+named. The ``eco-2`` slacks
 are the flow's, those of ``eco-3`` sign-off's.
 Slacks of the ``full-pass``, ``eco-1``, ``signoff-1``, ``signoff-2``, ``eco-4``, ``signoff-3`` and ``signoff-4`` rows
 are sign-off's, the others the flow's own after extraction. The standard-cell area of a flow row counts the taps and
