@@ -2,7 +2,7 @@ Cahir-CSIR integration notes
 ============================
 
 ``cahir_csir`` is delivered to the chip as one hardened ASAP7 block of
-244.728 x 176.040 um, in five revisions with the same outline, pins, macros
+244.728 x 176.040 um, in six revisions with the same outline, pins, macros
 and power grid. The base revision runs ``core_clk`` at 1.15 GHz. The ECO
 revision runs it at 1.2 GHz and is the base's routed layout after timing ECO
 rounds, so it has the same logic, clock tree and pin positions. The speed
@@ -14,7 +14,10 @@ Errata), with the same clock tree and pin positions. The C0 stepping has the
 B0 stepping's logic, laid out afresh from synthesis at 1.3 GHz with spare
 cells and new macro clock buffers, so one die serves the 1.15, 1.2 and 1.3
 GHz bins. It keeps the base's outline, pins, macros and power grid, and only
-its timing views differ for the chip. Each revision contains about 112,500
+its timing views differ for the chip. The C1 stepping is the C0 stepping's
+routed layout with a second logic fix made in metal alone on its spare
+cells (Cahir-CSIR interface, Errata), with the same cells, clock tree and
+pin positions. Each revision contains about 112,500
 standard cells and 36 SRAM macros, has its signal pins on M4 (west and east
 edges) and M5 (north and south edges), and takes its supplies on M9. The
 ports, their functions and the register map are given in the Cahir-CSIR
@@ -32,15 +35,18 @@ Revisions
      - speed grade
      - B0 stepping
      - C0 stepping
+     - C1 stepping
    * - ``core_clk`` period
      - 869.5 ps (1.15 GHz)
      - 833.3 ps (1.2 GHz)
      - 769.2 ps (1.3 GHz)
      - 769.2 ps (1.3 GHz)
      - 769.2 ps (1.3 GHz), for every bin
+     - 769.2 ps (1.3 GHz), for every bin
    * - ``lite_clk`` period
      - 1,739 ps
      - 1,666.6 ps
+     - 1,538.4 ps
      - 1,538.4 ps
      - 1,538.4 ps
      - 1,538.4 ps
@@ -50,24 +56,28 @@ Revisions
      - 0xC5C1_0001
      - 0xC5C1_0002
      - 0xC5C1_0002
+     - 0xC5C1_0003
    * - database
      - ``build/cahir_csir/final.*``
      - ``build/cahir_csir/eco/final.*``
      - ``build/cahir_csir/grade/final.*``
      - ``build/cahir_csir/b0/final.*``
      - ``build/cahir_csir/c0/final.*``
+     - ``build/cahir_csir/c1/final.*``
    * - views
      - ``build/cahir_csir/views/``
      - ``build/cahir_csir/eco/views/``
      - ``build/cahir_csir/grade/views/``
      - ``build/cahir_csir/b0/views/``
      - ``build/cahir_csir/c0/views/``
+     - ``build/cahir_csir/c1/views/``
    * - sign-off configuration
      - ``signoff/cahir_csir.toml``
      - ``signoff/cahir_csir_eco.toml``
      - ``signoff/cahir_csir_grade.toml``
      - ``signoff/cahir_csir_b0.toml``
      - ``signoff/cahir_csir_c0.toml``
+     - ``signoff/cahir_csir_c1.toml``
 
 The ECO revision differs from the base only in cells on its setup paths,
 which run on faster threshold voltage flavours, and in hold buffers on the
@@ -102,8 +112,23 @@ and its constraints add a clock-path slew limit of 88 ps (see below). The
 chip takes the C0 views in place of another revision's and times the block's
 interfaces again against the new arrivals. It runs at 769.2 ps, so it meets
 every slower bin too, and its port budgets are the speed grade's. It holds 24
-groups of spare cells for later fixes in metal (Spare cells below). The five
-revisions can be swapped in the chip without a floorplan change.
+groups of spare cells for later fixes in metal (Spare cells below).
+
+The C1 stepping differs from C0 in metal only: three pins of the AXI4-Lite
+register block were moved to other nets and two spare cells (a buffer and
+an OR) were wired in, and eight nets were routed again on M1 to M7. Its
+cells, fill, clock tree, pins and power grid are C0's, and M8 and M9 are
+unchanged. Its logic differs in the next state of the two registers that
+hold the sounding event and of bit 0 of the read data, so that it reads
+0xC5C1_0003 in the ID register and sets EVENTS[1] when PEAK is loaded (the
+interface document's previous peak erratum). Its abstract is byte for byte
+C0's, its GDS differs on the metal and via layers of those eight nets, and
+its netlist, timing models and parasitics are new. Its clock arrivals,
+port timing, power and supply current equal C0's within the rounding of the
+tables below, so wherever a table gives C0 it holds for C1 as well, and its
+constraint files name other reference registers for the same port budgets.
+For the chip only the views change. The six revisions can be swapped in the
+chip without a floorplan change.
 
 Views
 -----
@@ -113,10 +138,12 @@ Views
 views-eco`` those of the ECO revision into ``build/cahir_csir/eco/views/``,
 ``make views-grade`` those of the speed grade into
 ``build/cahir_csir/grade/views/``, ``make views-b0`` those of the B0
-stepping into ``build/cahir_csir/b0/views/`` and ``make views-c0`` those of
-the C0 stepping into ``build/cahir_csir/c0/views/``. ``make check-views``,
-``make check-views-eco``, ``make check-views-grade``, ``make
-check-views-b0`` and ``make check-views-c0`` read each set back: the GDS
+stepping into ``build/cahir_csir/b0/views/``, ``make views-c0`` those of
+the C0 stepping into ``build/cahir_csir/c0/views/`` and ``make views-c1``
+those of the C1 stepping into ``build/cahir_csir/c1/views/``. ``make
+check-views``, ``make check-views-eco``, ``make check-views-grade``, ``make
+check-views-b0``, ``make check-views-c0`` and ``make check-views-c1`` read
+each set back: the GDS
 as a complete stream, the abstract's size, signal pins and supply pins, each
 timing model with its pins and with delays that fall from slow to fast, each
 parasitic file on the netlist with no loaded net left out, and each
@@ -180,7 +207,7 @@ parasitic files come from the same extraction, and their net capacitances
 agree to within 0.001%.
 
 The constraint files are written by the timer from ``constraints/func.sdc``
-and ``constraints/shift.sdc`` (in the C0 stepping from
+and ``constraints/shift.sdc`` (in the C0 and C1 steppings from
 ``constraints/c0/func.sdc`` and ``constraints/c0/shift.sdc``, which read
 those and add the clock-path slew limit), with every reference register of the port
 budgets resolved to a pin of the final netlist and the clocks propagated.
@@ -274,12 +301,15 @@ has a tree of its own, and its arrivals (``make views-c0`` in the run
 recorded as ``c0-1``) are earlier than the base's: ``core_clk`` 253.8,
 194.5 and 161.9 ps, ``lite_clk`` 346.8, 249.5 and 193.5 ps and ``phy_clk``
 173.7, 134.4 and 114.1 ps at slow, typical and fast. The chip's partner
-registers move by the difference when it takes the C0 views.
+registers move by the difference when it takes the C0 views. The C1
+stepping's arrivals (``make views-c1``, run ``c1-1``) equal C0's at every
+corner.
 
 Hold inside the block is signed off on the block alone, with 8 ps of
 uncertainty. The worst hold slack at FF is 5.6 ps in the base and 9.45 ps
 in the ECO revision (``signoff-1``), 8.0 ps in the speed grade (``eco-3``)
-and the B0 stepping (``eco-4``) and 6.5 ps in the C0 stepping (``c0-1``).
+and the B0 stepping (``eco-4``) and 6.5 ps in the C0 and C1 steppings
+(``c0-1``, ``c1-1``).
 Flat timing of the chip, with the block's netlist and parasitics inside it,
 sees other slews and loads at the block's ports and can read that hold a few
 picoseconds worse than the block alone. No flat timing of a chip was run for
@@ -310,7 +340,8 @@ Clock pins of the macros
 
 The project's clock check (``make check-clocks``, ``make check-eco-clocks``,
 ``make check-grade-clocks`` and ``make check-b0-clocks``, at commit
-``a601a07``, and ``make check-c0-clocks`` in the run recorded as ``c0-1``)
+``a601a07``, ``make check-c0-clocks`` in the run recorded as ``c0-1`` and
+``make check-c1-clocks`` in ``c1-1``, with C0's figures at every pin)
 reads the slew at every pin of the clock trees, at SS and FF with extracted
 parasitics, in both modes. In the released revisions the largest slews of
 the block lie at the macros' clock pins, whose buffers stand far from them.
@@ -332,7 +363,7 @@ of 60 ps.
      - base, SS / FF (ps)
      - ECO, SS / FF (ps)
      - speed grade and B0, SS / FF (ps)
-     - C0, SS / FF (ps)
+     - C0 and C1, SS / FF (ps)
    * - ``fakeregfile_128x64/rclk``, 24 pins
      - ``core_clk``
      - 151.2 / 133.4
@@ -424,6 +455,16 @@ The spares add to the chip's leakage and to nothing else. A metal fix uses
 them by cutting their inputs from the tie nets and wiring them into the
 logic, and it leaves the pins and the views' interface as they are.
 
+The C1 stepping used two of them: the buffer ``spare_22_buf_1``, which
+carries the PEAK load term from the amplitude scaler to the event registers,
+and the OR ``spare_20_or_0``, which sets bit 0 of the ID. Each was the
+nearest of its kind whose use still left every register a free spare of
+that kind within 45 um (run ``c1-1``). 358 spares are left, and every
+register still has a free spare of each kind within 39.1 um, and every
+register of ``lite_regs`` within 19.8 um (36.4 um for the OR), so no kind
+lies farther than the specification's 45 um from any register. ``make
+check-c1-spares`` gives the map with the used cells marked.
+
 Resets
 ------
 
@@ -481,7 +522,7 @@ workload's power (``power_mw`` over the supply voltage), and its distribution
 over the straps from the sign-off IR run (``ir/VDD.current.csv`` and
 ``ir/VSS.current.csv`` under ``build/cahir_csir/signoff/``,
 ``build/cahir_csir/eco/signoff/``, ``build/cahir_csir/grade/signoff/`` and
-``build/cahir_csir/b0/signoff/``).
+``build/cahir_csir/b0/signoff/``, and those of the C0 and C1 steppings).
 The workload runs at each revision's core period, at TT.
 
 .. list-table::
@@ -492,14 +533,17 @@ The workload runs at each revision's core period, at TT.
      - ECO, 1.2 GHz
      - speed grade, 1.3 GHz
      - B0 stepping, 1.3 GHz
+     - C0 and C1 steppings, 1.3 GHz
    * - power on the workload
      - 275.4 mW
      - 281.1 mW
      - 292.4 mW
      - 292.4 mW
+     - 293.4 mW
    * - of which macros
      - 253.3 mW
      - 258.2 mW
+     - 267.9 mW
      - 267.9 mW
      - 267.9 mW
    * - current a rail at 0.7 V
@@ -507,14 +551,17 @@ The workload runs at each revision's core period, at TT.
      - 402 mA
      - 418 mA
      - 418 mA
+     - 419 mA
    * - static IR drop, VDD
      - 1.18%
      - 1.20%
      - 1.24%
      - 1.24%
+     - 1.24%
    * - static IR drop, VSS
      - 1.17%
      - 1.19%
+     - 1.23%
      - 1.23%
      - 1.23%
 
@@ -539,7 +586,10 @@ whole sign-off with ``signoff/cahir_csir_b0.toml`` in the run recorded as
 from a clean checkout with the same figures. The C0 stepping passes the
 whole sign-off with ``signoff/cahir_csir_c0.toml`` in the run recorded as
 ``c0-1``. The run ``signoff-4`` of release 1.3 signed all five off again
-from a clean checkout with the same figures. The three released revisions
-keep the discard event erratum of the interface document, which the B0 and
-C0 steppings fix.
+from a clean checkout with the same figures. The C1 stepping passes the
+whole sign-off with ``signoff/cahir_csir_c1.toml`` in the run recorded as
+``c1-1``. The three released revisions keep the discard event erratum of the
+interface document, which the B0 and C0 steppings fix, and logic revisions 1
+and 2 (the three released revisions and the B0 and C0 steppings) keep the
+previous peak erratum, which the C1 stepping fixes.
 Items that stay open are listed in ``signoff/pending`` with their figures.
