@@ -113,7 +113,20 @@ fill included, before and after: none was added, removed, moved or resized.
     PASS held layers: M8, M9 untouched
 
 The 8 nets went from 29.0 um of wire to 428.2 um, on M1 to M7 with the
-vias V1 to V6. The OR's two input nets and its output make 322 um of it.
+vias V1 to V6. The OR's two input nets and its output make 322 um of it::
+
+    net                       before um   after um  layers
+    _053713_                        3.5      109.0  M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+    _053811_                        0.5      106.2  M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+    c1_eco_net_1                    0.0       58.7  M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+    c1_eco_net_2                    0.0      106.6  M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+    net10250                       15.5       14.2  M1 M2 M3 M4 M5 V1 V2 V3 V4
+    net13016                        0.1       24.6  M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+    spare_20_low                    4.5        4.4  M1 M2 M3 V1 V2
+    spare_22_low                    4.8        4.4  M1 M2 M3 V1 V2
+
+``net10250`` lost the two pins and ``net13016`` gained the buffer's input.
+The M1 in each list is the pins' own access shapes.
 The power grid is the base's (``make check-c1-grid``), and the clock check
 reads the C0 figures at every pin of both trees.
 
