@@ -299,6 +299,22 @@ def endpoints(netlist):
     return found
 
 
+# endpoints of both netlists paired by name, ignored output ports aside, and those whose next state differs
+def changed_endpoints(frozen, fixed, frozen_sim, fixed_sim, ignore_ports):
+    frozen_ends = endpoints(frozen)
+    fixed_ends = endpoints(fixed)
+    for ends in (frozen_ends, fixed_ends):
+        for end in list(ends):
+            if any(fnmatch.fnmatchcase(end, "output:" + pattern) for pattern in ignore_ports):
+                del ends[end]
+    unpaired = sorted(set(fixed_ends) - set(frozen_ends))
+    if unpaired:
+        raise SystemExit("endpoints of the fixed synthesis missing from the frozen netlist: %s" % unpaired[:10])
+    changed = [end for end in sorted(fixed_ends)
+               if signature(fixed_sim.net(fixed_ends[end])) != signature(frozen_sim.net(frozen_ends[end]))]
+    return frozen_ends, fixed_ends, changed
+
+
 def read_places(path):
     places = {}
     units = 1000
@@ -335,20 +351,7 @@ def main():
     fixed_sim = Simulator(fixed)
     report = open(arguments.report, "w")
 
-    # endpoints paired by name
-    frozen_ends = endpoints(frozen)
-    fixed_ends = endpoints(fixed)
-    for ends in (frozen_ends, fixed_ends):
-        for end in list(ends):
-            if any(fnmatch.fnmatchcase(end, "output:" + pattern) for pattern in arguments.ignore_port):
-                del ends[end]
-    unpaired = sorted(set(fixed_ends) - set(frozen_ends))
-    if unpaired:
-        raise SystemExit("endpoints of the fixed synthesis missing from the frozen netlist: %s" % unpaired[:10])
-    changed = []
-    for end in sorted(fixed_ends):
-        if signature(fixed_sim.net(fixed_ends[end])) != signature(frozen_sim.net(frozen_ends[end])):
-            changed.append(end)
+    frozen_ends, fixed_ends, changed = changed_endpoints(frozen, fixed, frozen_sim, fixed_sim, arguments.ignore_port)
     print("endpoints: %d paired, %d changed" % (len(fixed_ends), len(changed)), file=report)
     for end in changed:
         print("changed %s" % end, file=report)

@@ -89,18 +89,7 @@ def main():
     def say(text=""):
         print(text, file=report)
 
-    # endpoints paired by name, as in the functional patch
-    frozen_ends = base.endpoints(frozen)
-    fixed_ends = base.endpoints(fixed)
-    for ends in (frozen_ends, fixed_ends):
-        for end in list(ends):
-            if any(fnmatch.fnmatchcase(end, "output:" + pattern) for pattern in arguments.ignore_port):
-                del ends[end]
-    unpaired = sorted(set(fixed_ends) - set(frozen_ends))
-    if unpaired:
-        raise SystemExit("endpoints of the fixed synthesis missing from the frozen netlist: %s" % unpaired[:10])
-    changed = [end for end in sorted(fixed_ends)
-               if base.signature(fixed_sim.net(fixed_ends[end])) != base.signature(frozen_sim.net(frozen_ends[end]))]
+    frozen_ends, fixed_ends, changed = base.changed_endpoints(frozen, fixed, frozen_sim, fixed_sim, arguments.ignore_port)
     say("endpoints: %d paired, %d changed" % (len(fixed_ends), len(changed)))
     for end in changed:
         say("changed %s" % end)
