@@ -588,7 +588,9 @@ whole sign-off with ``signoff/cahir_csir_c0.toml`` in the run recorded as
 ``c0-1``. The run ``signoff-4`` of release 1.3 signed all five off again
 from a clean checkout with the same figures. The C1 stepping passes the
 whole sign-off with ``signoff/cahir_csir_c1.toml`` in the run recorded as
-``c1-1``. The three released revisions keep the discard event erratum of the
+``c1-1``. The run ``signoff-5`` of release 1.4 signed all six off again
+from a clean checkout with the same figures. The three released revisions
+keep the discard event erratum of the
 interface document, which the B0 and C0 steppings fix, and logic revisions 1
 and 2 (the three released revisions and the B0 and C0 steppings) keep the
 previous peak erratum, which the C1 stepping fixes.

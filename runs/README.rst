@@ -228,6 +228,16 @@ one.
      - 0
      - 112,636
      - 15,027
+   * - ``signoff-5``
+     - ``f874464``
+     - ``make release`` from a clean checkout, all six revisions, SIGNOFF PASS six times
+     - +34.5, +16.9, +17.58, +17.58, +31.8 and +31.8
+     - 0
+     - +5.6, +9.45, +8.02, +8.02, +6.5 and +6.5 (FF)
+     - as ``route-6``, ``eco-1``, ``eco-3``, ``eco-4``, ``c0-1`` flow run 4 and ``c1-1``
+     - 0
+     - 112,518, 112,567, 112,600, 112,601, 112,636 and 112,636
+     - 14,837, 14,841, 14,847, 14,847, 15,027 and 15,027
 
 Slacks of the ``eco-1`` row are at the ECO period of 833.3 ps, those of
 ``signoff-1`` at each revision's own period, base first, and those of
@@ -237,9 +247,10 @@ at each revision's own period, the B0 stepping at 769.2 ps, and ``c0-1`` at
 769.2 ps, the flow's after route repair and sign-off's where named, and
 ``signoff-4`` at each revision's own period, both steppings at 769.2 ps, and
 ``c1-1`` at 769.2 ps, the flow's after the patch round and sign-off's where
-named. The ``eco-2`` slacks
+named, and ``signoff-5`` at each revision's own period, the steppings at
+769.2 ps. The ``eco-2`` slacks
 are the flow's, those of ``eco-3`` sign-off's.
-Slacks of the ``full-pass``, ``eco-1``, ``signoff-1``, ``signoff-2``, ``eco-4``, ``signoff-3`` and ``signoff-4`` rows
+Slacks of the ``full-pass``, ``eco-1``, ``signoff-1``, ``signoff-2``, ``eco-4``, ``signoff-3``, ``signoff-4`` and ``signoff-5`` rows
 are sign-off's, the others the flow's own after extraction. The standard-cell area of a flow row counts the taps and
 leaves out fill, while sign-off's cell area in the ``full-pass`` rows leaves
 out the taps as well (77.5 um2 on every layout since ``db7e2b0``).

@@ -80,6 +80,21 @@ revisions and the B0 and C0 steppings), with a software wait of 4
 `lite_clk` cycles that the interface document derives, and is closed in the
 C1 stepping.
 
+Release 1.4 is commit `f874464` and holds all six revisions. The run
+`signoff-5` was `make release` from a clean checkout of that commit, beside
+the lock and with `build/` linked to an empty folder: it rebuilt the six
+revisions from the RTL to GDS, to DEFs byte-identical to the working
+builds', ran the whole sign-off of each with the release bars, one after the
+other with 8 jobs, and beside them built and read back the views of all six,
+ran the project's own checks with their fault runs and the B0 and C1
+steppings' testbench runs. All six sign-off runs ended `SIGNOFF PASS` (29
+checks for the base, 30 for each of the others), and every figure of the six
+revisions equalled the table below. The run took 176 minutes, and the memory
+in use peaked at 29.7 GB of the machine's 47 GB (`runs/signoff-5.rst`).
+Commits after it add records and documents only (the C1 run record's net
+routes, the integration notes, a shared function of the two patch scripts
+that gives the same patches) and change no layout, view or figure.
+
 Release 1.3 is commit `8c9afc3` and holds all five revisions. The run
 `signoff-4` was `make release` from a clean checkout of that commit, with
 `build/` linked to an empty folder: it rebuilt the five revisions from the
@@ -154,11 +169,11 @@ commit `44fd29d` (`signoff-1`), with the base and ECO revisions.
 | sounding event and PEAK | PEAK valid once EVENTS[1] is set (interface document, Registers) | open: PEAK can read the previous P after the event (erratum) | open, the same logic | open, the same logic | open, logic revision 2 | open, logic revision 2 | closed: the directed test passes, and fails on logic revision 2 in 12 of 128 soundings | `c1-1`, `make c1-bench`, `make c1-bench-released`, `make c1-bench-undo` |
 | ID register | the revisions can be told apart | 0xC5C1_0001, logic revision 1 | the same | the same | 0xC5C1_0002, logic revision 2 | 0xC5C1_0002, logic revision 2 | 0xC5C1_0003, logic revision 3 | `eco-4` (bench), `c0-1`, `c1-1` |
 
-Signed off in release 1.3: the three released revisions and the B0 and C0
-steppings, each at its clock, with the locked limits and the die-area goal.
+Signed off in release 1.4: the three released revisions and the B0, C0 and
+C1 steppings, each at its clock, with the locked limits and the die-area goal.
 The released revisions' figures come from `signoff-1` and `eco-3`, and
-`signoff-2` (release 1.1), `signoff-3` (release 1.2) and `signoff-4`
-(release 1.3) reproduced every one of them. The
+`signoff-2` (release 1.1), `signoff-3` (release 1.2), `signoff-4`
+(release 1.3) and `signoff-5` (release 1.4) reproduced every one of them. The
 ECO took one round for 1.2 GHz (`runs/eco-1.rst`, planned in
 `runs/eco-plan.rst`) and two more for 1.3 GHz, planned from the work list in
 `runs/eco-2.rst`. Neither the clock tree nor any other frozen part changed.
@@ -170,7 +185,8 @@ equal the grade's but for one cell and 48 um of wire, and `signoff-3` and
 and `signoff-4` reproduced every one of its figures. The C1 stepping was
 signed off at 769.2 ps with the same locked limits in `c1-1`
 (`signoff/cahir_csir_c1.toml`), whose `[frozen]` table holds C0's base
-layers, clock tree, pins and the power layers M8 and M9. Nothing is open:
+layers, clock tree, pins and the power layers M8 and M9, and `signoff-5`
+reproduced every one of its figures. Nothing is open:
 the pending list `signoff/pending` is empty. The run table is in `runs/README.rst`.
 
 The clock row gives two readings of the clock-pin slew. Sign-off's clocks
