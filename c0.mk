@@ -3,7 +3,7 @@
 C0 := $(BUILD)/c0
 C0_PERIOD := 769.2
 C0_SETTINGS := flow/c0_settings.tcl
-C0_CONSTRAINTS := constraints/c0/func.sdc constraints/c0/shift.sdc
+C0_CONSTRAINTS := constraints/c0/func.sdc constraints/c0/shift.sdc constraints/c0/shift_repair.sdc
 C0_ENV := FLOW_SETTINGS=$(C0_SETTINGS) CORE_PERIOD_PS=$(C0_PERIOD) BUILD_DIR=$(C0)
 
 $(eval $(call flow_stages,c0_,$(C0),$(C0_ENV),$(C0_SETTINGS) $(C0_CONSTRAINTS) flow/spares.tcl $(BUILD)/floorplan.def,\

@@ -9,7 +9,7 @@ set_wires
 set ::clock_tree_built 1
 set_mode func
 read_sdc constraints/func.sdc
-read_sdc -mode shift constraints/shift.sdc
+read_sdc -mode shift $repair_shift_sdc
 define_scenes {func shift}
 
 set db [ord::get_db]

@@ -12,7 +12,7 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 set_mode func
 read_sdc constraints/func.sdc
-read_sdc -mode shift constraints/shift.sdc
+read_sdc -mode shift $repair_shift_sdc
 define_scenes {func shift}
 
 set block [ord::get_db_block]

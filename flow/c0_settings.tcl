@@ -8,6 +8,7 @@ set pin_layout build/cahir_csir/floorplan.def
 # constraints with the clock-path slew bar
 set func_sdc constraints/c0/func.sdc
 set shift_sdc constraints/c0/shift.sdc
+set repair_shift_sdc constraints/c0/shift_repair.sdc
 
 # slew of the scan enable tree repaired on the routed layout, in percent of the limits, before fill
 set final_start slew_repair

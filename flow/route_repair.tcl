@@ -8,7 +8,7 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 set_mode func
 read_sdc $func_sdc
-read_sdc -mode shift $shift_sdc
+read_sdc -mode shift $repair_shift_sdc
 define_scenes {func shift}
 
 # the global routes foretell some clock branches tens of ps late, so hold repair before detailed routing

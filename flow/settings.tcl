@@ -110,6 +110,8 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # constraint files of the stages, by mode
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
+# the timing repair of the layout holds scan_en and test_mode in shift
+set repair_shift_sdc constraints/shift_repair.sdc
 
 # spare cell groups at the scan step: none in the released revisions
 set spare_groups 0

@@ -6,9 +6,9 @@ define_scenes
 set_wires
 set_dont_use $dont_use_cells
 
-# Both modes hold scan_en constant, so the timer gives the scan enable tree no slew and the flow's repairs
-# leave it alone, while sign-off holds its slew to the limits all the same. The enable is freed here and
-# the tree's slew repaired on the extracted layout, at the slow corner, where it is largest.
+# The repair views of both modes hold scan_en constant, so the timer gives the scan enable tree no slew and
+# the repairs leave it alone, while sign-off holds its slew to the limits all the same. The enable is freed
+# here and the tree's slew repaired on the extracted layout, at the slow corner, where it is largest.
 set ::clock_tree_built 1
 unset_case_analysis [get_ports scan_en]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

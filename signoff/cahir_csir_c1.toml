@@ -86,23 +86,34 @@ reason = "handshake levels and a gray count into two-stage synchronizers"
 scheme = "reset"
 from = ["phy_rst_n"]
 to = ["u_phy_reset.stage1", "u_phy_reset.stage2"]
-modes = ["func"]
 reason = "asynchronous reset pin into its synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2"]
-modes = ["func"]
 reason = "asynchronous reset pin into its synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2"]
-modes = ["func"]
-reason = "core reset retimed on lite_clk"
+to = ["u_ingest.u_core_reset_sync.stage1"]
+reason = "the PHY side synchronizes the core reset in a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingest.desc_peak_sq", "u_ingest.desc_group16", "u_ingest.desc_count", "u_ingest.desc_b_psi", "u_lite_regs.cfg_group16", "u_lite_regs.cfg_b_psi"]
 reason = "held under a four-phase handshake"
+
+# the shift mode times capture too, so the functional inputs and test_mode reach registers there
+[[crossing]]
+scheme = "static"
+from = ["phy_csi_valid", "phy_csi_sop", "phy_csi_eop", "phy_csi_data", "m_axis_tready", "s_axil_phase", "s_axil_awvalid", "s_axil_awaddr", "s_axil_wvalid", "s_axil_wdata", "s_axil_wstrb", "s_axil_bready", "s_axil_arvalid", "s_axil_araddr", "s_axil_rready"]
+modes = ["shift"]
+reason = "the functional inputs are held still by the tester while the chains shift and capture"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+modes = ["shift"]
+reason = "test_mode is held at 1 through the whole test and only selects the lite clock bypass"
