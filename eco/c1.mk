@@ -44,12 +44,12 @@ C1_KEPT := 'u_lite_regs.*'
 C1_SPARE_DISTANCE := 45
 # a pin moved to a net whose driver lies farther than this, in um, gets a spare buffer at the driver
 C1_ISOLATE := 20
-C1_ENV := FLOW_SETTINGS=$(C0_SETTINGS) CORE_PERIOD_PS=$(C0_PERIOD) BUILD_DIR=$(C1)
+C1_ENV := FLOW_SETTINGS=$(C0_SETTINGS) CORE_PERIOD_PS=$(C0_PERIOD) BUILD_DIR=$(C1) STEPPING=c1
 c1_report = STAGE=$(1) CORNER=$(2) $(C1_ENV) $(call pnr_command,flow/report.tcl)
 
 # the changed registers and the touched nets at one corner
 C1_PATH_REGISTERS := u_lite_regs.started_* u_lite_regs.s_axil_rdata[0]*
-c1_paths = STAGE=patch CORNER=$(1) REGISTERS="$(C1_PATH_REGISTERS)" $(C1_ENV) $(call pnr_command,eco/c1_paths.tcl)
+c1_paths = STAGE=patch CORNER=$(1) REGISTERS="$(C1_PATH_REGISTERS)" $(C1_ENV) $(call pnr_command,eco/metal_paths.tcl)
 
 $(eval $(call inputs_of,c1_patch,$(C1_SYNTH)/synth.v $(C0)/final.v $(C0)/final.def eco/patch.py eco/spare_patch.py))
 
@@ -60,10 +60,10 @@ $(C1_PATCH): $(BUILD)/c1_patch.inputs | $(C1)/logs
 
 # the round on the C0 stepping's routed database: pins moved, touched nets routed again, every cell in place
 $(eval $(call inputs_of,c1_round,$(C1_PATCH) $(C0)/final.odb $(FLOW_COMMON) $(C0_SETTINGS) $(C0_CONSTRAINTS) \
-	flow/corners.tcl flow/report.tcl eco/c1.tcl eco/c1_paths.tcl eco/rounds.tcl))
+	flow/corners.tcl flow/report.tcl eco/metal_round.tcl eco/metal_paths.tcl eco/rounds.tcl))
 
 $(C1)/patch.odb $(C1)/patch.def &: $(BUILD)/c1_round.inputs | $(C1)/logs
-	$(call run_stage,c1_round,START_DB=$(C0)/final.odb PATCH=$(C1_PATCH) $(C1_ENV) $(call pnr_command,eco/c1.tcl))
+	$(call run_stage,c1_round,START_DB=$(C0)/final.odb PATCH=$(C1_PATCH) $(C1_ENV) $(call pnr_command,eco/metal_round.tcl))
 	$(call run_stage,c1_round_slow,$(call c1_report,patch,slow))
 	$(call run_stage,c1_round_fast,$(call c1_report,patch,fast))
 	$(call run_stage,c1_paths_slow,$(call c1_paths,slow))

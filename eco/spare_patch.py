@@ -7,8 +7,16 @@ is moved to a net that already carries the wanted value where the pin matters, o
 gate fed either by the pin's old net and one other net, or by two nets. New gates are dealt to the nearest
 free spare of their function whose use leaves every register with a free spare of that kind within the spare
 distance, and otherwise to one that keeps the named registers so served. No cell is added, removed, moved or
-resized: the patch holds only new nets and pin connections, and gates that lose their last load stay in place.
-A pin moved to a net whose driver lies far away hangs on a spare buffer beside that driver.
+resized: the patch holds only new nets and pin connections, and gates that lose their last load stay in place,
+but a spare that loses its last load has its inputs tied again. A pin moved to a net whose driver lies
+far away hangs on a spare buffer beside that driver. A register that no single gate can mend takes the gates and
+the pin move of a logic file, one statement a line:
+
+    gate KIND NAME INPUT [INPUT]    a spare gate (inv, buf, and, or, nand, nor, xor) driving the new net NAME
+    move INSTANCE PIN NET           a pin moved to an existing net or to a new one
+
+An input is an existing net or a NAME given before. The moves must give each register that they reach exactly the
+fixed synthesis' next state over every random word, or the script stops.
 The patch is a proposal: the equivalence proofs of the patched netlist decide.
 """
 
@@ -71,6 +79,7 @@ def main():
     parser.add_argument("--words", type=int, default=256, help="random 64-bit words a net")
     parser.add_argument("--depth", type=int, default=4, help="gate levels of an endpoint's own cone searched for a pin")
     parser.add_argument("--prefix", default="c1_eco")
+    parser.add_argument("--logic", default=None, help="gates and pin moves for registers that one gate cannot mend")
     parser.add_argument("--ignore-port", action="append", default=[], help="output ports left out, such as scan outputs")
     parser.add_argument("--patch", required=True, help="patch for the layout script")
     parser.add_argument("--report", required=True)
@@ -278,8 +287,69 @@ def main():
                 fixes.append((1, best[0], ("gate", kind, pool_names[best[1]], pool_names[best[2]])))
         return fixes
 
-    # each changed register in turn, a fix without a gate first, and again after each new gate
+    gate_words = {"inv": lambda a: ~a, "buf": lambda a: a, "and": lambda a, b: a & b, "or": lambda a, b: a | b,
+                  "nand": lambda a, b: ~(a & b), "nor": lambda a, b: ~(a | b), "xor": lambda a, b: a ^ b}
     remaining = [end.split(":", 1)[1] for end in changed]
+
+    # registers mended by the logic file
+    if arguments.logic:
+        named = {}
+        waiting = []
+
+        def logic_net(token, line):
+            if token in named:
+                return named[token]
+            if token not in pool_names:
+                raise SystemExit("logic file: %s is no candidate net: %s" % (token, line))
+            return token
+
+        for line in open(arguments.logic):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "gate" and words[1] in gate_words and len(words) == (4 if words[1] in ("inv", "buf") else 5):
+                inputs = [logic_net(token, line) for token in words[3:]]
+                net = "%s_%s" % (arguments.prefix, words[2])
+                named[words[2]] = net
+                new_nets.append(net)
+                gate = {"kind": words[1], "inputs": inputs, "output": net}
+                new_gates.append(gate)
+                waiting.append(gate)
+                add_pool(net, gate_words[words[1]](*[pool[pool_names.index(other)] for other in inputs]), None)
+            elif words[0] == "move" and len(words) == 4:
+                instance, pin, net = words[1], words[2], logic_net(words[3], line)
+                if instance not in frozen.instances or pin not in frozen.instances[instance][1]:
+                    raise SystemExit("logic file: no pin %s/%s: %s" % (instance, pin, line))
+                old_net = frozen.instances[instance][1][pin]
+                words_in = pool[pool_names.index(net)]
+                mended = []
+                for register in remaining:
+                    target = fixed_sim.net(fixed_ends["register:" + register])
+                    if instance == register and pin == "D":
+                        value = words_in
+                    else:
+                        cone = own_cone(register)
+                        if instance not in cone:
+                            continue
+                        value = with_pin(register, cone, instance, pin, words_in)
+                    if np.any(value ^ target):
+                        raise SystemExit("logic file: moving %s/%s to %s leaves %s unlike the fixed synthesis" % (
+                            instance, pin, words[3], register))
+                    mended.append(register)
+                if not mended:
+                    raise SystemExit("logic file: moving %s/%s mends no changed register" % (instance, pin))
+                for register in mended:
+                    remaining.remove(register)
+                    rewires.append((register, instance, pin, old_net, net, "logic"))
+                for gate in waiting:
+                    gate["load"] = (instance, pin)
+                waiting = []
+            else:
+                raise SystemExit("logic file: cannot read: %s" % line.rstrip())
+        if waiting:
+            raise SystemExit("logic file: gates after the last move")
+
+    # each changed register in turn, a fix without a gate first, and again after each new gate
     while remaining:
         done = None
         for allow_gate in (False, True):
@@ -320,9 +390,7 @@ def main():
         kind, first, second = fix[1:]
         net = "%s_net_%d" % (arguments.prefix, len(new_nets) + 1)
         new_nets.append(net)
-        words = {"and": lambda a, b: a & b, "or": lambda a, b: a | b, "nand": lambda a, b: ~(a & b),
-                 "nor": lambda a, b: ~(a | b), "xor": lambda a, b: a ^ b}[kind](
-            pool[pool_names.index(first)], pool[pool_names.index(second)])
+        words = gate_words[kind](pool[pool_names.index(first)], pool[pool_names.index(second)])
         new_gates.append({"kind": kind, "inputs": [first, second], "output": net, "load": (gate, pin)})
         rewires.append((register, gate, pin, old_net, net, "gate"))
         add_pool(net, words, place_of(gate))
@@ -367,6 +435,35 @@ def main():
         gate["target"] = target
         used.append(choice)
 
+    loads = {net: list(entries) for net, entries in frozen.loads.items()}
+    for register, gate, pin, old_net, net, how in rewires:
+        loads[old_net].remove((gate, pin))
+    for gate in new_gates:
+        for net in gate["inputs"]:
+            loads.setdefault(net, []).append((gate["spare"], "input"))
+    unloaded = sorted({old_net for register, gate, pin, old_net, net, how in rewires if not loads.get(old_net)})
+
+    # a spare that loses its last load is tied again as the free spares of its master are
+    tie_level = {}
+    for name in spare_names:
+        master, pins = frozen.instances[name]
+        levels = {frozen.instances[frozen.driver[net][0]][0][:5] for pin, net in pins.items()
+                  if net in tie_nets and base.pin_direction(cells[master], pin) != "output"}
+        if len(levels) == 1:
+            tie_level[master] = levels.pop()
+    freed = []
+    for net in unloaded:
+        spare = frozen.driver[net][0]
+        if spare not in spare_names:
+            continue
+        master, pins = frozen.instances[spare]
+        group = spare.rsplit("_", 2)[0]
+        ties = [tie_pins for tie, (tie_master, tie_pins) in frozen.instances.items()
+                if tie.startswith(group + "_") and tie_master[:5] == tie_level[master]]
+        if len(ties) != 1:
+            raise SystemExit("no single tie cell of %s for %s" % (tie_level[master], spare))
+        freed.append((spare, net, next(iter(ties[0].values()))))
+
     # patch for the layout script
     with open(arguments.patch, "w") as patch:
         for net in new_nets:
@@ -382,6 +479,11 @@ def main():
         for register, gate, pin, old_net, net, how in rewires:
             patch.write("disconnect %s %s\n" % (gate, pin))
             patch.write("connect %s %s %s\n" % (gate, pin, net))
+        for spare, net, tie in freed:
+            master, pins = frozen.instances[spare]
+            for pin in sorted(pin for pin in pins if base.pin_direction(cells[master], pin) != "output"):
+                patch.write("disconnect %s %s\n" % (spare, pin))
+                patch.write("connect %s %s %s\n" % (spare, pin, tie))
 
     # record
     say()
@@ -393,15 +495,10 @@ def main():
             " ".join(gate["inputs"]), gate["output"], gate["target"][0], gate["target"][1], gate["rule"]))
     for register, gate, pin, old_net, net, how in rewires:
         say("move %s/%s from %s to %s, for %s" % (gate, pin, old_net, net, register))
-    loads = {net: list(entries) for net, entries in frozen.loads.items()}
-    for register, gate, pin, old_net, net, how in rewires:
-        loads[old_net].remove((gate, pin))
-    for gate in new_gates:
-        for net in gate["inputs"]:
-            loads.setdefault(net, []).append((gate["spare"], "input"))
-    unloaded = sorted({old_net for register, gate, pin, old_net, net, how in rewires if not loads.get(old_net)})
     for net in unloaded:
         say("left in place without a load: %s, driver %s" % (net, frozen.driver[net][0]))
+    for spare, net, tie in freed:
+        say("freed %s: inputs tied to %s, output left on %s" % (spare, tie, net))
     report.close()
     print(open(arguments.report).read(), end="")
 

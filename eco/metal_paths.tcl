@@ -9,7 +9,7 @@ read_sdc $func_sdc
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 # setup and hold at the changed registers, and setup through every net that the patch touched
-set report [open $build_dir/reports/c1_paths_$::env(CORNER).rpt w]
+set report [open $build_dir/reports/$::env(STEPPING)_paths_$::env(CORNER).rpt w]
 foreach pattern $::env(REGISTERS) {
     foreach pin [get_pins $pattern/D] {
         foreach kind {max min} {
@@ -18,12 +18,17 @@ foreach pattern $::env(REGISTERS) {
         }
     }
 }
-set touched [open $build_dir/reports/c1_touched_nets.txt]
+set touched [open $build_dir/reports/$::env(STEPPING)_touched_nets.txt]
 foreach name [split [string trim [read $touched]] \n] {
     if {[regexp {^spare_\d+_(low|high)$} $name]} {
         continue
     }
     set path [find_timing_paths -through [get_nets $name] -path_delay max]
+    # a net left with its driver alone carries no path
+    if {$path eq ""} {
+        puts $report [format "max  %7s     through %s, which has no load" - $name]
+        continue
+    }
     puts $report [format "max  %7.1f ps  through %s to %s" [get_property $path slack] $name \
         [get_full_name [get_property $path endpoint]]]
 }

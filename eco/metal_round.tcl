@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 
 set block [ord::get_db_block]
+set stepping $::env(STEPPING)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -89,15 +90,34 @@ foreach name $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-set nets_file [open $report_dir/c1_touched_nets.txt w]
+set nets_file [open $report_dir/${stepping}_touched_nets.txt w]
 puts $nets_file [join $touched \n]
 close $nets_file
-puts "c1 patch: [llength $touched] nets touched"
+puts "$stepping patch: [llength $touched] nets touched"
 
 global_route -end_incremental
+
+# with HOLD_NETS set, every other routed signal net is marked special while the router runs, so that it stays
+# a fixed obstacle: the router would otherwise clear a violation of a new wire by moving a neighbour's wire
+set held {}
+if {[info exists ::env(HOLD_NETS)] && $::env(HOLD_NETS)} {
+    foreach name $touched {
+        set is_touched($name) 1
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && ![info exists is_touched([$net getName])]} {
+            $net setSpecial
+            lappend held $net
+        }
+    }
+    puts "$stepping patch: [llength $held] other nets held"
+}
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -output_drc $report_dir/c1_drc.rpt
-check_antennas -report_file $report_dir/c1_antennas.rpt
+    -output_drc $report_dir/${stepping}_drc.rpt
+foreach net $held {
+    $net clearSpecial
+}
+check_antennas -report_file $report_dir/${stepping}_antennas.rpt
 check_placement
 
 # a metal-only change: every cell, fill included, as it was
@@ -111,8 +131,8 @@ dict for {name place} $before {
 }
 incr changed [expr {[dict size $after] - [dict size $before]}]
 if {$changed} {
-    error "c1 patch: $changed cells added, removed, moved or resized"
+    error "$stepping patch: $changed cells added, removed, moved or resized"
 }
-puts "c1 patch: no cell added, removed, moved or resized"
+puts "$stepping patch: no cell added, removed, moved or resized"
 
 save_stage patch
