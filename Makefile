@@ -144,3 +144,6 @@ include views.mk
 include c0.mk
 include eco/c1.mk
 include eco/c1_bench.mk
+include eco/c2_sources.mk
+include eco/c2.mk
+include eco/c2_bench.mk

@@ -110,11 +110,11 @@ check-c0-area-fault:
 		$(CHECK_DIR)/c0/area-fault/slvt.txt,'^FAIL SLVT share within the requirement ceiling')
 
 # skew, insertion delay and slew at every pin of both trees, in both modes at both corners, under the stepping's bar
-# (the C1 stepping's check, on the same constraints, shares the recipe)
+# (the C1 and C2 steppings' checks, on the same constraints, share the recipe)
 check-c0-clocks: stepping_database := $(C0)/final.odb
 check-c0-clocks: stepping_clocks := $(CHECK_DIR)/c0/clocks
 
-check-c0-clocks check-c1-clocks:
+check-c0-clocks check-c1-clocks check-c2-clocks:
 	@$(call need_files,$(stepping_database))
 	@mkdir -p $(stepping_clocks)
 	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
