@@ -251,9 +251,9 @@ AXI4-Lite
 ---------
 
 The slave accepts one write and one read at a time. The write address and
-write data are accepted independently, in any order, and the write acts when
-both have arrived; ``s_axil_bvalid`` follows one cycle later and stays until
-``s_axil_bready``. A read is answered one cycle after ``s_axil_arvalid`` is
+write data are accepted independently, in any order. The write acts on the
+``lite_clk`` edge after the one that accepts the later of the two, and
+``s_axil_bvalid`` rises on that edge and stays until ``s_axil_bready``. A read is answered one cycle after ``s_axil_arvalid`` is
 accepted, and ``s_axil_rvalid`` stays until ``s_axil_rready``. A new address
 of the same kind is not accepted while a response is waiting. Every writable field lies in byte 0, so
 ``s_axil_wstrb[0]`` enables a write: a write with it low changes nothing,
@@ -267,6 +267,9 @@ Where requests meet
 
 - A read and a write to the same register accepted in the same ``lite_clk``
   cycle: the read returns the value before the write.
+- A read accepted in a later ``lite_clk`` cycle than the later of a write's
+  address and data returns the value after the write, also while the write's
+  response waits. One accepted earlier returns the value before it.
 - A write of 1 to an EVENTS bit in the cycle in which the core sets that
   event: the event stays set, so no event is lost.
 - A CONFIG write during a sounding: the sounding in progress keeps the
@@ -314,7 +317,8 @@ Word addresses, 32-bit registers. Reset values apply after ``core_rst_n``.
      - RO
      - 
      - [0] cfg_synced. [1] banks_owned. [2] half A full. [3] half B full.
-       [4] sounding in progress in the core.
+       [4] sounding in progress in the core, from its start until its report
+       is complete in its half.
    * - 0x00C
      - EVENTS
      - W1C

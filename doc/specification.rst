@@ -195,33 +195,45 @@ Sounding acceptance
 
 A sop is accepted when the PHY side holds a configuration copy, the banks are
 free (the PHY side sees bank ownership low and has no descriptor in flight),
-the core domain is out of reset as the PHY side sees it, and ``phy_rst_n``
-has been released for at least 4 ``phy_clk`` cycles. A sop refused because
-the banks are owned is discarded and counted. A sop refused for any other
-of these reasons is ignored and not counted. In both cases every beat up to
-and including the next eop is ignored. An accepted sounding is discarded and
-counted at these events:
+the core domain is out of reset as the PHY side sees it, and the sop comes
+on the sixth ``phy_clk`` edge after ``phy_rst_n`` rises, or later. A sop
+refused because the banks are owned is discarded and counted, but only when
+owned banks are the only reason for the refusal. A sop refused for any other
+reason is ignored and not counted, so a sop that finds the banks owned within
+the first cycles after a PHY reset, or before the first copy, is ignored. In
+both cases every beat up to and including the next eop is ignored. An
+accepted sounding is discarded and counted at these events:
 
 - a second sop before eop (the sounding in progress is discarded, and beats
   are ignored up to and including the next eop),
+- a second sop on the eop beat, which discards the sounding in the same way,
+  is counted once and ends the run on that beat,
 - a 1,025th grouped tone starting (beats are ignored up to and including
   eop),
 - a malformed remainder at eop.
 
 Each counted sounding increments the PHY-side discard count once. A
 discarded sounding leaves the banks free. Beats while no sounding is in
-progress and not starting with a sop are ignored and not counted. A sounding being received when either reset is asserted is lost and not
+progress and not starting with a sop are ignored and not counted.
+
+A sounding being received when either reset is asserted is lost and not
 counted. The PHY side sees the core reset through a two-stage synchronizer,
 so a sounding whose eop beat is sampled on one of the first two ``phy_clk``
 edges after ``core_rst_n`` falls can still complete, and it is then reported
-once after the release.
+once after the release. A sop sampled while ``phy_rst_n`` is low or on the
+first two ``phy_clk`` edges after it rises is dropped alone and starts no
+ignored run. A PHY reset also ends a run and a sounding being received, so a
+later sop is judged afresh.
 
 Descriptor
 ----------
 
 At eop of an accepted sounding, once its last grouped tone is written, the
 PHY side presents the descriptor to the core side under a four-phase request
-and acknowledge.
+and acknowledge. The request rises on the sixth ``phy_clk`` edge after the
+edge that samples the eop beat. A PHY reset asserted before that edge loses
+the sounding. One asserted after it leaves the request, and the core takes
+it.
 
 .. list-table::
    :header-rows: 1
@@ -795,6 +807,11 @@ load to the last result. Seven lanes give about 36,600 cycles against the
 throughput, and it also comes nearest the planned size of about 80,000 placed
 cells, since each further lane adds about 9,400 cells.
 
+The report time is counted in ``core_clk`` cycles from the ``phy_clk`` edge
+that samples the eop beat to the first word of the report on the stream. For
+a sounding that no earlier report holds up, it is the sum of the first G − 1
+gaps of the lane schedule, plus 230, plus at most 40 cycles.
+
 .. list-table::
    :header-rows: 1
 
@@ -1027,6 +1044,12 @@ block's ``lite_clk`` therefore rises on the same ``core_clk`` edge as the
 chip's, whatever the order of the two resets' release. In ``test_mode`` the
 divider is bypassed and the lite registers run on ``core_clk``.
 
+Either clock may stop while the block is idle (STATUS reads 0x01, no beat of
+a sounding under way and no AXI4-Lite transfer pending), and
+``s_axil_phase`` stops with ``core_clk``. ``phy_clk`` may also stop from the
+sixth edge after an eop, once the descriptor is requested, and the report
+still follows. Both clocks run during a reset.
+
 Resets
 ------
 
@@ -1055,7 +1078,9 @@ A reset of one domain alone does the following:
   falls at the assertion, also mid-packet, and the MAC is reset by the same
   ``core_rst_n``. A pending AXI4-Lite response is dropped. The banks are
   released. A descriptor that the PHY side still requests is taken again
-  after the release, so the sounding is reported once.
+  after the release, so the sounding is reported once. A sounding that waits
+  for a free half is lost, because the PHY side withdrew its request when
+  the core took the descriptor.
 
 Modes
 -----

@@ -161,7 +161,7 @@ commit `44fd29d` (`signoff-1`), with the base and ECO revisions.
 | routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, 0 router violations | the same | the same | the same | the same | the same; the patch rerouted 8 nets on M1 to M7, M8 and M9 unchanged | `signoff-1`, `eco-3`, `eco-4` (routing), `c0-1`, `make check-c1-change`, `c1-1` |
 | placed cells | about 80,000 first estimate; corrected to about 112,500 (specification, Sizing) | 112,518 | 112,567 | 112,600 | 112,601 | 112,636 (360 of them spares) | 112,636 (360 of them spares, 2 wired in) | `signoff-1`, `eco-3`, `eco-4` (placement), `c0-1`, `c1-1` |
 | spare cells | each kind within 45 um of every register (specification, C0 stepping) | none | none | none | none | 24 groups of 15, 360 cells, 39.5 um2; 39.1 um at most, 16.5 um on average | 358 free; 39.1 um at most to each kind, 36.4 um in `lite_regs` for the OR | `c0-1`, `make check-c0-spares`, `make check-c1-spares`, `c1-1` |
-| report time, 996 grouped tones at (9,7) | at most 32,500 cycles | 32,107 | 32,107 | 32,107 | 32,107 | 32,107 | 32,107 | `signoff-1`, `eco-3`, `eco-4` (bench), `c0-1`, `c1-1` |
+| report time, 996 grouped tones at (9,7), from the eop beat to the first report word | at most 32,500 cycles | 32,107 | 32,107 | 32,107 | 32,107 | 32,107 | 32,107 | `signoff-1`, `eco-3`, `eco-4` (bench), `c0-1`, `c1-1` |
 | lane occupancy a tone | at most 256 cycles | 230 | 230 | 230 | 230 | 230 | 230 | `signoff-1`, `eco-3`, `eco-4` (bench), `c0-1`, `c1-1` |
 | coverage | 90% of lines and branches | 99.85% lines, 99.55% branches | the same RTL | the same RTL | 99.85% lines, 99.55% branches of the fixed RTL | 99.85% lines, 99.55% branches of the fixed RTL | 99.85% lines, 99.55% branches of logic revision 3 | `signoff-1`, `eco-4` (coverage), `c0-1`, `c1-1` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | the same RTL | the same RTL | 29 of 30, 19 of 20 on the fixed RTL; the mutant that undoes the fix is killed | 29 of 30, 19 of 20 on the fixed RTL | 29 of 30, 19 of 20 on logic revision 3; the mutant that undoes the fix is killed | `signoff-1`, `eco-4` (mutants), `make b0-bench-undo`, `c0-1`, `make c1-bench-undo`, `c1-1` |
