@@ -12,7 +12,8 @@ but a spare that loses its last load has its inputs tied again. A pin moved to a
 far away hangs on a spare buffer beside that driver. A register that no single gate can mend takes the gates and
 the pin move of a logic file, one statement a line:
 
-    gate KIND NAME INPUT [INPUT]    a spare gate (inv, buf, and, or, nand, nor, xor) driving the new net NAME
+    gate KIND NAME INPUT [INPUT]    a spare gate (inv, buf, and, or, nand, nor, xor) driving the new net NAME;
+                                    a buffer is placed by its input's driver, to keep a far load off it
     move INSTANCE PIN NET           a pin moved to an existing net or to a new one
 
 An input is an existing net or a NAME given before. The moves must give each register that they reach exactly the
@@ -313,6 +314,8 @@ def main():
                 named[words[2]] = net
                 new_nets.append(net)
                 gate = {"kind": words[1], "inputs": inputs, "output": net}
+                if words[1] == "buf":
+                    gate["at"] = pool_place[pool_names.index(inputs[0])]
                 new_gates.append(gate)
                 waiting.append(gate)
                 add_pool(net, gate_words[words[1]](*[pool[pool_names.index(other)] for other in inputs]), None)

@@ -1,10 +1,13 @@
 # u_ingest.state[1], the SKIP bit of the run state, on the nets of the C1 netlist: besides its old next state it
 # is set while the PHY side sees the core in reset, out of a PHY reset, on any beat but an eop, when a run is in
 # progress or the beat is a sop (QN outputs: _011230_ pin_valid, _011229_ pin_sop, _011235_ pin_eop,
-# _011228_ core_active; _018702_ is state IDLE and _018429_ the PHY side's reset released)
-gate or no_sop _011230_ _011229_
+# _011228_ core_active; _018702_ is state IDLE and _018429_ the PHY side's reset released). pin_valid and
+# pin_sop also feed the wide datapath of the ingest, so they reach the far spares through buffers
+gate buf valid_far _011230_
+gate buf sop_far _011229_
+gate or no_sop valid_far sop_far
 gate nand run_or_sop _018702_ no_sop
-gate or no_eop _011230_ _011235_
+gate or no_eop valid_far _011235_
 gate and kept no_eop run_or_sop
 gate and core_held _011228_ _018429_
 gate and skip_held kept core_held
