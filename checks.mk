@@ -343,3 +343,20 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.png $(ECO)/final.gds $(ECO)/final.png
 # when its flags are given empty, for example make release SIGNOFF_FLAGS_GRADE=
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# delays and slack of scan_en and test_mode in shift on each revision's final database, one corner a session,
+# for the integration notes' test controls
+TEST_CONTROL_RUNS = $(BUILD):flow/settings.tcl $(ECO):flow/settings.tcl $(GRADE):flow/settings.tcl \
+	$(B0):flow/settings.tcl $(C0):$(C0_SETTINGS) $(C1):$(C0_SETTINGS) $(C2):$(C0_SETTINGS)
+
+.PHONY: test-controls
+test-controls:
+	@status=0; for run in $(TEST_CONTROL_RUNS); do layout=$${run%%:*}; settings=$${run#*:}; \
+		test -f $$layout/final.odb || { echo "FAIL no $$layout/final.odb"; status=1; continue; }; \
+		mkdir -p $$layout/reports $$layout/logs; \
+		for corner in slow fast; do \
+			DATABASE=$$layout/final.odb CORNER=$$corner REPORT=$$layout/reports/test_controls_$$corner.txt \
+			FLOW_SETTINGS=$$settings BUILD_DIR=$$layout $(call pnr_command,flow/test_controls.tcl) \
+				> $$layout/logs/test_controls_$$corner.log 2>&1 || status=1; \
+			echo "$$layout:"; cat $$layout/reports/test_controls_$$corner.txt || status=1; \
+		done; done; exit $$status
