@@ -303,7 +303,7 @@ Word addresses, 32-bit registers. Reset values apply after ``core_rst_n``.
    * - 0x000
      - ID
      - RO
-     - 0xC5C1_0003
+     - 0xC5C1_0004
      - [31:16] block identifier, 0xC5C1. [15:0] logic revision, as in the
        table below.
    * - 0x004
@@ -381,6 +381,10 @@ speed grade revisions share one logic and read the same value.
      - 3
      - C1 stepping (1.3 GHz), the C0 die after a metal-only change that
        fixes the previous peak erratum
+   * - 0xC5C1_0004
+     - 4
+     - C2 stepping (1.3 GHz), the C1 die after a metal-only change that
+       fixes the report from an ignored run
 
 Events are set by one-cycle conditions in the core or PHY domain and held
 until software clears them, so none is missed between ``lite_clk`` edges, and
@@ -415,8 +419,8 @@ copy). The specification gives what each reset alone does.
 Errata
 ------
 
-Each erratum below names the logic revisions that have it. Logic revision 3
-(the C1 stepping) has none.
+Each erratum below names the logic revisions that have it. Logic revision 4
+(the C2 stepping) has none.
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +435,10 @@ Each erratum below names the logic revisions that have it. Logic revision 3
      - 1 and 2 (ID 0xC5C1_0001 and 0xC5C1_0002: base, ECO revision, speed
        grade, B0 and C0 steppings)
      - 3 (C1 stepping)
+   * - report from an ignored run after a core reset
+     - 1 to 3 (ID 0xC5C1_0001 to 0xC5C1_0003: every revision before the C2
+       stepping)
+     - 4 (C2 stepping)
 
 Discard event after a PHY reset that follows a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -507,3 +515,33 @@ slave, and no test of the project exercises it.
 
 The C1 stepping (logic revision 3) sets the event from the PEAK load instead
 of the start. The specification (C1 stepping) gives the reason.
+
+Report from an ignored run after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In logic revisions 1 to 3 (ID reads 0xC5C1_0001 to 0xC5C1_0003) a core reset
+alone can turn part of a run that must be ignored into a sounding. It happens
+when a run is under way on the CSI input while the PHY side sees the core in
+reset, and a second sop comes in that run after the release. Three kinds of
+run are affected: a run whose sop is refused, or whose sounding is discarded,
+before ``core_rst_n`` is asserted, a sounding being received when it is
+asserted, and a run whose sop is sampled while the PHY side sees the core in
+reset, up to the second ``phy_clk`` edge after ``core_rst_n`` rises. The block
+takes the later sop as the start of a new sounding, at every phase of
+``phy_clk``. The MAC then sees a report of the
+beats from that sop to the run's eop, with sequence number 0, its P in PEAK,
+EVENTS[0] and EVENTS[1] set and REPORTS incremented. Where those beats end in
+a malformed remainder, DISCARDS counts a discard and EVENTS[2] is set
+instead. A run without a further sop after the release, or one whose sop
+comes from the third ``phy_clk`` edge after the release on, is handled as the
+specification states.
+
+The cause is the PHY side's run state, which went back to idle while the PHY
+side saw the core in reset and which saw no beat in that time.
+
+Where such a report must not reach the MAC, the core is reset alone only
+between runs, after an eop and before the next sop, and the next sop comes no
+earlier than the third ``phy_clk`` edge after ``core_rst_n`` rises.
+
+The C2 stepping (logic revision 4) keeps the run state through a core reset
+alone. The specification (C2 stepping) gives the change.

@@ -216,14 +216,19 @@ Each counted sounding increments the PHY-side discard count once. A
 discarded sounding leaves the banks free. Beats while no sounding is in
 progress and not starting with a sop are ignored and not counted.
 
-A sounding being received when either reset is asserted is lost and not
-counted. The PHY side sees the core reset through a two-stage synchronizer,
-so a sounding whose eop beat is sampled on one of the first two ``phy_clk``
-edges after ``core_rst_n`` falls can still complete, and it is then reported
-once after the release. A sop sampled while ``phy_rst_n`` is low or on the
+A core reset alone ends no run. A sounding being received when
+``core_rst_n`` is asserted is lost and not counted, and the rest of its run,
+up to and including its eop, is ignored, so a sop among those beats starts no
+sounding. The same holds for the run of a sop that is refused while the PHY
+side sees the core in reset. The PHY side sees the core reset through a
+two-stage synchronizer, so a sounding whose eop beat is sampled on one of the
+first two ``phy_clk`` edges after ``core_rst_n`` falls can still complete,
+and it is then reported once after the release. A PHY reset instead ends a
+run and a sounding being received, which is lost and not counted, so a later
+sop is judged afresh. A sop sampled while ``phy_rst_n`` is low or on the
 first two ``phy_clk`` edges after it rises is dropped alone and starts no
-ignored run. A PHY reset also ends a run and a sounding being received, so a
-later sop is judged afresh.
+ignored run. Logic revisions 1 to 3 return the run to idle at a core reset
+as well (Cahir-CSIR interface, Errata).
 
 Descriptor
 ----------
@@ -1085,9 +1090,12 @@ A reset of one domain alone does the following:
 Modes
 -----
 
-``func`` is the functional mode. In ``shift`` mode ``scan_en`` and
-``test_mode`` are 1, ``core_clk`` and ``phy_clk`` run at 100 MHz, and the 16
-scan chains ``scan_in[15:0]`` to ``scan_out[15:0]`` shift. Each chain lies in
+``func`` is the functional mode, with ``scan_en`` and ``test_mode`` at 0. In
+test ``test_mode`` is 1, ``core_clk`` and ``phy_clk`` run at 100 MHz, and the
+16 scan chains ``scan_in[15:0]`` to ``scan_out[15:0]`` shift while
+``scan_en`` is 1 and capture while it is 0. The ``shift`` mode times both
+``scan_en`` states at those clocks, and every path from ``scan_en`` and
+``test_mode`` with their 3 ns input budget. Each chain lies in
 one clock domain, and chain lengths are within 25% of their domain's mean.
 Clock gates take ``scan_en`` on their test enable.
 
@@ -1681,3 +1689,56 @@ holds every other spare to its tie net, gives the distances of the free ones
 and states any kind that is then farther than 45 um from a register. The
 check of the C0 layout stays as it is. The patch and its result are recorded
 in the run record ``c1-1``.
+
+C2 stepping
+-----------
+
+The C2 stepping is the routed layout of the C1 stepping with a fix of the
+report from an ignored run (Cahir-CSIR interface, Errata) made in metal
+alone, on the spare cells that C1 left free. It runs at 769.2 ps and reads
+0xC5C1_0004 (logic revision 4) in the ID register. Its RTL and testbench are
+the C1 stepping's patched copies with a third patch applied after the
+others.
+
+Run state through a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The PHY side's run state is IDLE, RECEIVE or SKIP. While the PHY side sees
+the core in reset, beats stay away from the datapath. In logic revisions 1
+to 3 the run state went to IDLE in that time, so a run in progress was
+forgotten and a sop later in it started a sounding after the release. In
+logic revision 4 the run state follows the beats in that time. An eop
+returns it to IDLE, and otherwise a run in progress or a sop moves it to
+SKIP. A sounding being received is lost, and the rest of its run is ignored
+as Sounding acceptance states. The fix changes the next state of the SKIP
+bit, ``state[1]``, and of bits 0 to 2 of the read data register, which
+returns the ID. It needs no new flip-flop.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The patch is made as in the C1 stepping, against the C1 netlist, and the
+layers are used as there. The new next state of ``state[1]`` is its old one,
+or a term of six signals (``pin_valid``, ``pin_sop``, ``pin_eop``, the
+synchronized core reset, the PHY side's reset and state IDLE). No single
+spare gate makes it, so seven two-input spares build it, written gate by
+gate in the stepping's logic file. ``pin_valid`` and ``pin_sop`` also feed
+the ingest's wide datapath, so they reach those spares through two spare
+buffers next to their registers, as the rule for far loads in the C1
+stepping asks. The patch script compares the result with the synthesis of
+logic revision 4 over its random words before it deals out spares, and the
+two proofs decide as in C1. Bit 1 of the ID read data takes a spare AND at
+the value that the register loads, ahead of the hold multiplexer, so that a
+held value stays as it is. Bit 0 goes back to its net of C0, and the spare
+OR that C1 used for it has its inputs tied again and is free. Bit 2 takes a
+spare OR.
+
+The round routes the touched nets again and holds every other routed net as
+a fixed obstacle while the router runs, so that no wire of an untouched net
+moves. Sign-off compares the layout with the final layout of C1 and holds
+the same parts and layers as for C1. The spares of the run state lie 45 to
+90 um from ``state[1]``, since the nearer ones are the only spares of their
+kind within 45 um of other registers, and the path has more than 500 ps of
+slack at the ``phy_clk`` period of 1,562.5 ps. The paths of the ID bits have
+a ``lite_clk`` period. The patch and its result are recorded in the run
+record ``c2-1``.
