@@ -18,3 +18,9 @@ move u_ingest.state[1]$_DFFE_PP_ D skip_next
 # (_034804_), before the hold mux, which keeps the held value as it is
 gate and id_bit_1 _053715_ _034804_
 move _145515_ A1 id_bit_1
+
+# u_lite_regs.s_axil_rdata[2]: bit 2 of the ID is now 1, an OR at the D pin with the read of address 0
+# (_053810_), whose AND4 also drives the other read data bits and reaches the far OR through a buffer
+gate buf id_read_far _053810_
+gate or id_bit_2 net17372 id_read_far
+move u_lite_regs.s_axil_rdata[2]$_DFFE_PP_ D id_bit_2
