@@ -298,9 +298,9 @@ check-eco-clocks check-grade-clocks check-b0-clocks:
 
 # every revision: the whole sign-off of each and, beside them, the hand-off views and the project's own checks
 # with their fault runs, the steppings' testbench runs included; a failure of any of them fails. SIGNOFF_AT_ONCE
-# sign-off runs go side by side, each with SIGNOFF_JOBS jobs, in the order base, ECO, grade, B0, C0, C1, C2. One
-# whole run took 44 to 51 minutes with 4 jobs and 27 with 8, and peaked at 31.3 GB with 8 jobs and own checks beside
-# it, so seven fit a session one after another with 8 jobs, and two side by side would not fit 47 GB.
+# sign-off runs go side by side, each with SIGNOFF_JOBS jobs, in the order base, ECO, grade, B0, C0, C1, C2. Since
+# the shift mode times capture and the test controls, one whole run takes 47 to 50 minutes with 8 jobs and peaks
+# near 30 GB, so two side by side would not fit 47 GB, and the seven one after another take about six hours.
 SIGNOFF_JOBS := 8
 SIGNOFF_AT_ONCE := 1
 SIGNOFF_FLAGS :=

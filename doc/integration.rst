@@ -2,7 +2,7 @@ Cahir-CSIR integration notes
 ============================
 
 ``cahir_csir`` is delivered to the chip as one hardened ASAP7 block of
-244.728 x 176.040 um, in six revisions with the same outline, pins, macros
+244.728 x 176.040 um, in seven revisions with the same outline, pins, macros
 and power grid. The base revision runs ``core_clk`` at 1.15 GHz. The ECO
 revision runs it at 1.2 GHz and is the base's routed layout after timing ECO
 rounds, so it has the same logic, clock tree and pin positions. The speed
@@ -17,7 +17,10 @@ GHz bins. It keeps the base's outline, pins, macros and power grid, and only
 its timing views differ for the chip. The C1 stepping is the C0 stepping's
 routed layout with a second logic fix made in metal alone on its spare
 cells (Cahir-CSIR interface, Errata), with the same cells, clock tree and
-pin positions. Each revision contains about 112,500
+pin positions. The C2 stepping is the C1 stepping's routed layout with a
+third logic fix made in metal alone on the spares that C1 left free, again
+with the same cells, clock tree and pin positions. Each revision contains
+about 112,500
 standard cells and 36 SRAM macros, has its signal pins on M4 (west and east
 edges) and M5 (north and south edges), and takes its supplies on M9. The
 ports, their functions and the register map are given in the Cahir-CSIR
@@ -36,6 +39,7 @@ Revisions
      - B0 stepping
      - C0 stepping
      - C1 stepping
+     - C2 stepping
    * - ``core_clk`` period
      - 869.5 ps (1.15 GHz)
      - 833.3 ps (1.2 GHz)
@@ -43,9 +47,11 @@ Revisions
      - 769.2 ps (1.3 GHz)
      - 769.2 ps (1.3 GHz), for every bin
      - 769.2 ps (1.3 GHz), for every bin
+     - 769.2 ps (1.3 GHz), for every bin
    * - ``lite_clk`` period
      - 1,739 ps
      - 1,666.6 ps
+     - 1,538.4 ps
      - 1,538.4 ps
      - 1,538.4 ps
      - 1,538.4 ps
@@ -57,6 +63,7 @@ Revisions
      - 0xC5C1_0002
      - 0xC5C1_0002
      - 0xC5C1_0003
+     - 0xC5C1_0004
    * - database
      - ``build/cahir_csir/final.*``
      - ``build/cahir_csir/eco/final.*``
@@ -64,6 +71,7 @@ Revisions
      - ``build/cahir_csir/b0/final.*``
      - ``build/cahir_csir/c0/final.*``
      - ``build/cahir_csir/c1/final.*``
+     - ``build/cahir_csir/c2/final.*``
    * - views
      - ``build/cahir_csir/views/``
      - ``build/cahir_csir/eco/views/``
@@ -71,6 +79,7 @@ Revisions
      - ``build/cahir_csir/b0/views/``
      - ``build/cahir_csir/c0/views/``
      - ``build/cahir_csir/c1/views/``
+     - ``build/cahir_csir/c2/views/``
    * - sign-off configuration
      - ``signoff/cahir_csir.toml``
      - ``signoff/cahir_csir_eco.toml``
@@ -78,6 +87,7 @@ Revisions
      - ``signoff/cahir_csir_b0.toml``
      - ``signoff/cahir_csir_c0.toml``
      - ``signoff/cahir_csir_c1.toml``
+     - ``signoff/cahir_csir_c2.toml``
 
 The ECO revision differs from the base only in cells on its setup paths,
 which run on faster threshold voltage flavours, and in hold buffers on the
@@ -127,8 +137,22 @@ its netlist, timing models and parasitics are new. Its clock arrivals,
 port timing, power and supply current equal C0's within the rounding of the
 tables below, so wherever a table gives C0 it holds for C1 as well, and its
 constraint files name other reference registers for the same port budgets.
-For the chip only the views change. The six revisions can be swapped in the
-chip without a floorplan change.
+For the chip only the views change.
+
+The C2 stepping differs from C1 in metal only: four pins were moved to other
+nets, twelve spare cells were wired in (three buffers, four ANDs, four ORs
+and a NAND), and the OR that C1 used for the ID had its inputs tied again.
+38 nets were routed again on M1 to M7, and no wire of another net moved.
+Its cells, fill, clock tree, pins and power grid are C1's, and M8 and M9 are
+unchanged. Its logic differs in the next state of the PHY side's run state
+bit ``state[1]`` and of bits 0 to 2 of the read data, so that it reads
+0xC5C1_0004 in the ID register and keeps an ignored run ignored through a
+core reset (the interface document's erratum). Its abstract is byte for
+byte C1's and so C0's, and its clock arrivals, port timing, power and
+supply current equal C1's within the rounding of the tables below (the
+``lite_clk`` arrival 0.1 ps later). As with C1, only the views change for
+the chip. The seven revisions can be swapped in the chip without
+a floorplan change.
 
 Views
 -----
@@ -139,11 +163,12 @@ views-eco`` those of the ECO revision into ``build/cahir_csir/eco/views/``,
 ``make views-grade`` those of the speed grade into
 ``build/cahir_csir/grade/views/``, ``make views-b0`` those of the B0
 stepping into ``build/cahir_csir/b0/views/``, ``make views-c0`` those of
-the C0 stepping into ``build/cahir_csir/c0/views/`` and ``make views-c1``
-those of the C1 stepping into ``build/cahir_csir/c1/views/``. ``make
-check-views``, ``make check-views-eco``, ``make check-views-grade``, ``make
-check-views-b0``, ``make check-views-c0`` and ``make check-views-c1`` read
-each set back: the GDS
+the C0 stepping into ``build/cahir_csir/c0/views/``, ``make views-c1``
+those of the C1 stepping into ``build/cahir_csir/c1/views/`` and ``make
+views-c2`` those of the C2 stepping into ``build/cahir_csir/c2/views/``.
+``make check-views``, ``make check-views-eco``, ``make check-views-grade``,
+``make check-views-b0``, ``make check-views-c0``, ``make check-views-c1`` and
+``make check-views-c2`` read each set back: the GDS
 as a complete stream, the abstract's size, signal pins and supply pins, each
 timing model with its pins and with delays that fall from slow to fast, each
 parasitic file on the netlist with no loaded net left out, and each
@@ -207,10 +232,13 @@ parasitic files come from the same extraction, and their net capacitances
 agree to within 0.001%.
 
 The constraint files are written by the timer from ``constraints/func.sdc``
-and ``constraints/shift.sdc`` (in the C0 and C1 steppings from
+and ``constraints/shift.sdc`` (in the C0, C1 and C2 steppings from
 ``constraints/c0/func.sdc`` and ``constraints/c0/shift.sdc``, which read
 those and add the clock-path slew limit), with every reference register of the port
 budgets resolved to a pin of the final netlist and the clocks propagated.
+The shift constraints leave ``scan_en`` and ``test_mode`` free, so they time
+shift and capture at the shift clocks and every path from the two ports
+(Test controls below).
 The reason for each exception is given in the committed files.
 
 Clocks and port budgets
@@ -223,7 +251,7 @@ Clocks and port budgets
      - pin
      - period in ``func``, base
      - period in ``func``, ECO
-     - period in ``func``, speed grade, B0 and C0
+     - period in ``func``, speed grade and steppings
      - period in ``shift``
    * - ``core_clk``
      - ``core_clk``, south
@@ -254,7 +282,7 @@ follow the revision:
      - clock
      - input and output delay, max, base
      - input and output delay, max, ECO
-     - input and output delay, max, speed grade, B0 and C0
+     - input and output delay, max, speed grade and steppings
    * - ``phy_csi_*`` (input)
      - ``phy_clk``
      - 700 ps
@@ -303,13 +331,15 @@ recorded as ``c0-1``) are earlier than the base's: ``core_clk`` 253.8,
 173.7, 134.4 and 114.1 ps at slow, typical and fast. The chip's partner
 registers move by the difference when it takes the C0 views. The C1
 stepping's arrivals (``make views-c1``, run ``c1-1``) equal C0's at every
-corner.
+corner, and the C2 stepping's (``make views-c2``, run ``signoff-6``) equal
+them for ``core_clk`` and ``phy_clk`` and lie 0.1 ps later for
+``lite_clk``.
 
 Hold inside the block is signed off on the block alone, with 8 ps of
 uncertainty. The worst hold slack at FF is 5.6 ps in the base and 9.45 ps
 in the ECO revision (``signoff-1``), 8.0 ps in the speed grade (``eco-3``)
-and the B0 stepping (``eco-4``) and 6.5 ps in the C0 and C1 steppings
-(``c0-1``, ``c1-1``).
+and the B0 stepping (``eco-4``) and 6.5 ps in the C0, C1 and C2 steppings
+(``c0-1``, ``c1-1``, ``c2-1``).
 Flat timing of the chip, with the block's netlist and parasitics inside it,
 sees other slews and loads at the block's ports and can read that hold a few
 picoseconds worse than the block alone. No flat timing of a chip was run for
@@ -335,13 +365,70 @@ the block, so these slacks are all the room that it leaves for that.
      - 159.8 / 160.2 / 160.5
      - 138.6 / 138.8 / 139.1
 
+Test controls
+~~~~~~~~~~~~~
+
+``test_mode`` is 1 through the whole test and 0 in function. In test,
+``scan_en`` is 1 while the chains shift and 0 for capture, and both states
+run at the shift clocks of 100 MHz, so the ``shift`` constraints time a
+change of ``scan_en`` like a data input against ``core_clk`` and, for chains
+14 and 15, ``phy_clk``. The chip may change ``scan_en`` and ``test_mode`` at
+the block's pins from the shift clock edge that launches the change up to
+3 ns after it, counted from the mean clock arrival at the registers as every
+port budget is. Inside the block ``scan_en`` then settles at every scan
+flip-flop and clock gate, and ``test_mode`` at the select of the lite clock
+bypass, within the times below, and the next edge, 10 ns later, finds them
+settled with the slack given. The shortest paths set the hold slack of a
+change that comes right at the launching edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``scan_en``, pin to the last register at SS
+     - ``scan_en``, pin to the first register at FF
+     - setup slack from ``scan_en`` at SS
+     - hold slack from ``scan_en`` at FF
+     - ``test_mode``, pin to the bypass select at SS and FF
+   * - base
+     - 1,057.4 ps
+     - 86.9 ps
+     - 5,614.9 ps
+     - 45.2 ps
+     - 226.6 and 61.2 ps
+   * - ECO
+     - 1,057.5 ps
+     - 87.0 ps
+     - 5,614.3 ps
+     - 45.4 ps
+     - 226.1 and 61.0 ps
+   * - speed grade, B0 stepping
+     - 1,043.8 ps
+     - 87.2 ps
+     - 5,628.0 ps
+     - 45.5 ps
+     - 226.2 and 60.8 ps
+   * - C0, C1 and C2 steppings
+     - 861.9 ps (862.1 ps in C2)
+     - 85.7 ps
+     - 5,719.7 ps (5,719.5 ps in C2)
+     - 53.2 ps
+     - 242.4 and 65.3 ps (242.5 ps at SS in C1 and C2)
+
+``test_mode`` ends in the clock network, where no register check reaches, so
+its paths are bounded to one shift period and to 0 at the bypass select
+(``constraints/test_controls.sdc``). The chip sets it before the test's
+clocks start and keeps it through the test. The figures come from ``make
+test-controls`` on the layouts of the run ``signoff-6``.
+
 Clock pins of the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The project's clock check (``make check-clocks``, ``make check-eco-clocks``,
 ``make check-grade-clocks`` and ``make check-b0-clocks``, at commit
 ``a601a07``, ``make check-c0-clocks`` in the run recorded as ``c0-1`` and
-``make check-c1-clocks`` in ``c1-1``, with C0's figures at every pin)
+``make check-c1-clocks`` in ``c1-1`` and ``make check-c2-clocks`` in
+``signoff-6``, each with C0's figures at every pin)
 reads the slew at every pin of the clock trees, at SS and FF with extracted
 parasitics, in both modes. In the released revisions the largest slews of
 the block lie at the macros' clock pins, whose buffers stand far from them.
@@ -363,7 +450,7 @@ of 60 ps.
      - base, SS / FF (ps)
      - ECO, SS / FF (ps)
      - speed grade and B0, SS / FF (ps)
-     - C0 and C1, SS / FF (ps)
+     - C0, C1 and C2, SS / FF (ps)
    * - ``fakeregfile_128x64/rclk``, 24 pins
      - ``core_clk``
      - 151.2 / 133.4
@@ -465,6 +552,19 @@ register of ``lite_regs`` within 19.8 um (36.4 um for the OR), so no kind
 lies farther than the specification's 45 um from any register. ``make
 check-c1-spares`` gives the map with the used cells marked.
 
+The C2 stepping used twelve more: seven gates and two buffers that make the
+PHY side's run state (groups ``spare_01``, ``spare_02``, ``spare_08``,
+``spare_13`` and ``spare_15``), an AND that clears bit 1 of the ID
+(``spare_20``), and an OR that sets bit 2 (``spare_18``) with a buffer
+beside the driver of its input (``spare_00``). Bit 0 went back to
+its C0 net, so ``spare_20_or_0`` had its inputs tied again and is free, and
+its output keeps the net it drove, now without a load. Each gate was again
+the nearest of its kind whose use left every register a free spare of that
+kind within 45 um (run ``c2-1``). 347 spares are left, and every register
+still has a free spare of each kind within 44.6 um (39.5 um but for AND2 and
+OR2), and every register of ``lite_regs`` within 19.8 um (36.3 um for the
+AND). ``make check-c2-spares`` gives the map.
+
 Resets
 ------
 
@@ -522,7 +622,7 @@ workload's power (``power_mw`` over the supply voltage), and its distribution
 over the straps from the sign-off IR run (``ir/VDD.current.csv`` and
 ``ir/VSS.current.csv`` under ``build/cahir_csir/signoff/``,
 ``build/cahir_csir/eco/signoff/``, ``build/cahir_csir/grade/signoff/`` and
-``build/cahir_csir/b0/signoff/``, and those of the C0 and C1 steppings).
+``build/cahir_csir/b0/signoff/``, and those of the C0, C1 and C2 steppings).
 The workload runs at each revision's core period, at TT.
 
 .. list-table::
@@ -533,7 +633,7 @@ The workload runs at each revision's core period, at TT.
      - ECO, 1.2 GHz
      - speed grade, 1.3 GHz
      - B0 stepping, 1.3 GHz
-     - C0 and C1 steppings, 1.3 GHz
+     - C0, C1 and C2 steppings, 1.3 GHz
    * - power on the workload
      - 275.4 mW
      - 281.1 mW
@@ -589,9 +689,17 @@ whole sign-off with ``signoff/cahir_csir_c0.toml`` in the run recorded as
 from a clean checkout with the same figures. The C1 stepping passes the
 whole sign-off with ``signoff/cahir_csir_c1.toml`` in the run recorded as
 ``c1-1``. The run ``signoff-5`` of release 1.4 signed all six off again
-from a clean checkout with the same figures. The three released revisions
-keep the discard event erratum of the
-interface document, which the B0 and C0 steppings fix, and logic revisions 1
-and 2 (the three released revisions and the B0 and C0 steppings) keep the
-previous peak erratum, which the C1 stepping fixes.
+from a clean checkout with the same figures. The C2 stepping passes the
+whole sign-off with ``signoff/cahir_csir_c2.toml`` in the run recorded as
+``c2-1``, with the shift constraints that time ``scan_en`` and
+``test_mode``. The run ``signoff-6`` signed the base and the ECO revision
+off again with those constraints, and their figures but the counts of timed
+and excepted endpoints stayed the same. The speed grade and the B0, C0 and
+C1 steppings have not been signed off with them yet, and their test-control
+figures above come from ``make test-controls`` alone. The three released
+revisions keep the discard event erratum of the interface document, which
+the B0 and C0 steppings fix, logic revisions 1 and 2 (the three released
+revisions and the B0 and C0 steppings) keep the previous peak erratum,
+which the C1 stepping fixes, and logic revisions 1 to 3 keep the report from
+an ignored run, which the C2 stepping fixes.
 Items that stay open are listed in ``signoff/pending`` with their figures.

@@ -1731,7 +1731,9 @@ two proofs decide as in C1. Bit 1 of the ID read data takes a spare AND at
 the value that the register loads, ahead of the hold multiplexer, so that a
 held value stays as it is. Bit 0 goes back to its net of C0, and the spare
 OR that C1 used for it has its inputs tied again and is free. Bit 2 takes a
-spare OR.
+spare OR, whose input from the read of address 0 comes through a spare
+buffer next to that read's AND4, since the AND4 also drives the other read
+data bits and could not drive the 160 um to the OR.
 
 The round routes the touched nets again and holds every other routed net as
 a fixed obstacle while the router runs, so that no wire of an untouched net
