@@ -238,6 +238,26 @@ one.
      - 0
      - 112,518, 112,567, 112,600, 112,601, 112,636 and 112,636
      - 14,837, 14,841, 14,847, 14,847, 15,027 and 15,027
+   * - ``signoff-6``
+     - ``2056479``
+     - ``make signoff`` with ``--record`` from a clean checkout, all seven revisions built, stopped after the base and the ECO revision, SIGNOFF PASS twice
+     - +34.5 and +16.9
+     - 0
+     - +5.6 and +9.45 (FF)
+     - as ``route-6`` and ``eco-1``
+     - 0
+     - 112,518 and 112,567
+     - 14,837 and 14,841
+   * - ``c2-1``
+     - ``62369de``
+     - metal-only patch on C1's routed database, whole sign-off with ``--record`` at 8 jobs: 27 checks passed, ``drc`` and ``lvs`` without the GDS, SIGNOFF FAIL
+     - +27.22; sign-off +31.8
+     - 0
+     - +6.58; sign-off +6.5 (FF)
+     - none
+     - 0
+     - 112,636
+     - 15,027
 
 Slacks of the ``eco-1`` row are at the ECO period of 833.3 ps, those of
 ``signoff-1`` at each revision's own period, base first, and those of
@@ -248,9 +268,11 @@ at each revision's own period, the B0 stepping at 769.2 ps, and ``c0-1`` at
 ``signoff-4`` at each revision's own period, both steppings at 769.2 ps, and
 ``c1-1`` at 769.2 ps, the flow's after the patch round and sign-off's where
 named, and ``signoff-5`` at each revision's own period, the steppings at
-769.2 ps. The ``eco-2`` slacks
+769.2 ps, ``signoff-6`` at the base's and the ECO revision's own periods,
+and ``c2-1`` at 769.2 ps, the flow's after the patch round and sign-off's
+where named. The ``eco-2`` slacks
 are the flow's, those of ``eco-3`` sign-off's.
-Slacks of the ``full-pass``, ``eco-1``, ``signoff-1``, ``signoff-2``, ``eco-4``, ``signoff-3``, ``signoff-4`` and ``signoff-5`` rows
+Slacks of the ``full-pass``, ``eco-1``, ``signoff-1``, ``signoff-2``, ``eco-4``, ``signoff-3``, ``signoff-4``, ``signoff-5`` and ``signoff-6`` rows
 are sign-off's, the others the flow's own after extraction. The standard-cell area of a flow row counts the taps and
 leaves out fill, while sign-off's cell area in the ``full-pass`` rows leaves
 out the taps as well (77.5 um2 on every layout since ``db7e2b0``).
@@ -264,6 +286,10 @@ lost for the same reason. The area of ``route-3`` was measured afterwards on
 the copy of its final DEF that an interrupted whole sign-off run had kept
 (core 238.896 x 172.800 um, 113,625 cells, which identifies the layout).
 
-``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record``; the sign-off ``record`` check compares later runs
-with it.
+``signoff.csv`` holds the figures of the last whole sign-off run of each
+revision, written by ``signoff run --record``, and the sign-off ``record``
+check compares later runs with it. The base's and the ECO revision's come
+from ``signoff-6`` and the C2 stepping's from ``c2-1``, whose ``drc`` and
+``lvs`` did not run. The rows of the speed grade and the B0, C0 and C1
+steppings still hold the counts of timed and excepted endpoints of the
+former shift constraints, so their next run needs ``--record``.
