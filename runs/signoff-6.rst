@@ -9,8 +9,8 @@ off all seven revisions again with the shift constraints that time
 record the figures that these move. It was stopped by hand after the second
 of the seven sign-off runs, because each run now takes about 50 minutes and
 the seven would have ended about six hours after the start, after the
-session's landing time. The C2 stepping was then signed off on its own in
-the same build folder (``c2-1``).
+session's landing time. The C2 stepping's sign-off then ran on its own in
+the working build (``c2-1``).
 
 What ran
 --------
