@@ -689,15 +689,13 @@ whole sign-off with ``signoff/cahir_csir_c0.toml`` in the run recorded as
 from a clean checkout with the same figures. The C1 stepping passes the
 whole sign-off with ``signoff/cahir_csir_c1.toml`` in the run recorded as
 ``c1-1``. The run ``signoff-5`` of release 1.4 signed all six off again
-from a clean checkout with the same figures. The C2 stepping's whole
-sign-off with ``signoff/cahir_csir_c2.toml`` and the shift constraints that
-time ``scan_en`` and ``test_mode``, in the run recorded as ``c2-1``, passed
-every check but DRC and LVS, which found no GDS, and those two passed in a
-run of their own, so C2 still needs one whole run that passes. The run ``signoff-6`` signed the base and the ECO revision
-off again with those constraints, and their figures but the counts of timed
-and excepted endpoints stayed the same. The speed grade and the B0, C0 and
-C1 steppings have not been signed off with them yet, and their test-control
-figures above come from ``make test-controls`` alone. The three released
+from a clean checkout with the same figures. The C2 stepping passes the
+whole sign-off with ``signoff/cahir_csir_c2.toml`` in the run recorded as
+``signoff-7``, which signed the speed grade and the B0, C0 and C1
+steppings off again from a clean checkout with the shift constraints that
+time ``scan_en`` and ``test_mode`` and the corrected crossing entries, as
+``signoff-6`` did the base and the ECO revision; every figure but the
+counts of timed and excepted endpoints stayed the same. The three released
 revisions keep the discard event erratum of the interface document, which
 the B0 and C0 steppings fix, logic revisions 1 and 2 (the three released
 revisions and the B0 and C0 steppings) keep the previous peak erratum,

@@ -258,6 +258,16 @@ one.
      - 0
      - 112,636
      - 15,027
+   * - ``signoff-7``
+     - ``1c263d8``
+     - ``make signoff`` with ``--record`` from a clean checkout, all seven revisions built, SIGNOFF PASS for the first five (speed grade, B0, C0, C1, C2), base and ECO not ended when recorded
+     - +17.58, +17.58, +31.8, +31.8 and +31.8
+     - 0
+     - +8.02, +8.02, +6.5, +6.5 and +6.5 (FF)
+     - as ``eco-3``, ``eco-4``, ``c0-1`` flow run 4, ``c1-1`` and ``c2-1``
+     - 0
+     - 112,600, 112,601, 112,636, 112,636 and 112,636
+     - 14,847, 14,847, 15,027, 15,027 and 15,027
 
 Slacks of the ``eco-1`` row are at the ECO period of 833.3 ps, those of
 ``signoff-1`` at each revision's own period, base first, and those of
@@ -270,9 +280,10 @@ at each revision's own period, the B0 stepping at 769.2 ps, and ``c0-1`` at
 named, and ``signoff-5`` at each revision's own period, the steppings at
 769.2 ps, ``signoff-6`` at the base's and the ECO revision's own periods,
 and ``c2-1`` at 769.2 ps, the flow's after the patch round and sign-off's
-where named. The ``eco-2`` slacks
+where named, and ``signoff-7`` at each revision's own period in its order
+of runs, speed grade, B0, C0, C1 and C2. The ``eco-2`` slacks
 are the flow's, those of ``eco-3`` sign-off's.
-Slacks of the ``full-pass``, ``eco-1``, ``signoff-1``, ``signoff-2``, ``eco-4``, ``signoff-3``, ``signoff-4``, ``signoff-5`` and ``signoff-6`` rows
+Slacks of the ``full-pass``, ``eco-1``, ``signoff-1``, ``signoff-2``, ``eco-4``, ``signoff-3``, ``signoff-4``, ``signoff-5``, ``signoff-6`` and ``signoff-7`` rows
 are sign-off's, the others the flow's own after extraction. The standard-cell area of a flow row counts the taps and
 leaves out fill, while sign-off's cell area in the ``full-pass`` rows leaves
 out the taps as well (77.5 um2 on every layout since ``db7e2b0``).
@@ -288,8 +299,5 @@ the copy of its final DEF that an interrupted whole sign-off run had kept
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 revision, written by ``signoff run --record``, and the sign-off ``record``
-check compares later runs with it. The base's and the ECO revision's come
-from ``signoff-6`` and the C2 stepping's from ``c2-1``, whose ``drc`` and
-``lvs`` did not run. The rows of the speed grade and the B0, C0 and C1
-steppings still hold the counts of timed and excepted endpoints of the
-former shift constraints, so their next run needs ``--record``.
+check compares later runs with it. The base's and the ECO revision's rows
+come from ``signoff-6``, the others from ``signoff-7``.

@@ -209,8 +209,8 @@ on it passed both, in 20 minutes beside a CI run::
     SIGNOFF PARTIAL cahir_csir_c2 (not signed off): 2 passed; not run: lock, design, bench, ...
 
 The two runs together are not a sign-off: only a whole
-run that ends ``SIGNOFF PASS`` is, so C2 is to be signed off again in one
-run, with the other revisions. The run took 42 minutes with 8 jobs (14:49
+run that ends ``SIGNOFF PASS`` is. C2 was signed off in one whole run, with
+the other revisions, in ``signoff-7``. The run took 42 minutes with 8 jobs (14:49
 to 15:31 UTC), the static timing 12 minutes of it and the constraint audits
 at SS 25.
 

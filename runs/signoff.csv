@@ -20,7 +20,7 @@ cahir_csir_b0,cell_area_um2,14847.1
 cahir_csir_b0,core_area_um2,41282.9
 cahir_csir_b0,die_area_um2,43081.9
 cahir_csir_b0,eco_changed_pct,0.274623
-cahir_csir_b0,excepted_endpoints,763
+cahir_csir_b0,excepted_endpoints,24449
 cahir_csir_b0,exceptions,20
 cahir_csir_b0,hold_slack_ns,0.008017
 cahir_csir_b0,max_delays_ns,12.3317
@@ -28,14 +28,14 @@ cahir_csir_b0,period_ns,0.7692
 cahir_csir_b0,power_mw,292.416
 cahir_csir_b0,setup_slack_ns,0.01758
 cahir_csir_b0,synth_cells,99493
-cahir_csir_b0,timed_endpoints,52644
+cahir_csir_b0,timed_endpoints,64487
 cahir_csir_b0,wire_length_um,893241
 cahir_csir_c0,bench_report_cycles,32107
 cahir_csir_c0,bench_tone_cycles,230
 cahir_csir_c0,cell_area_um2,15027
 cahir_csir_c0,core_area_um2,41282.9
 cahir_csir_c0,die_area_um2,43081.9
-cahir_csir_c0,excepted_endpoints,763
+cahir_csir_c0,excepted_endpoints,24449
 cahir_csir_c0,exceptions,20
 cahir_csir_c0,hold_slack_ns,0.006544
 cahir_csir_c0,max_delays_ns,12.3317
@@ -43,14 +43,14 @@ cahir_csir_c0,period_ns,0.7692
 cahir_csir_c0,power_mw,293.362
 cahir_csir_c0,setup_slack_ns,0.031766
 cahir_csir_c0,synth_cells,101296
-cahir_csir_c0,timed_endpoints,52644
+cahir_csir_c0,timed_endpoints,64487
 cahir_csir_c0,wire_length_um,895601
 cahir_csir_c1,bench_report_cycles,32107
 cahir_csir_c1,bench_tone_cycles,230
 cahir_csir_c1,cell_area_um2,15027
 cahir_csir_c1,core_area_um2,41282.9
 cahir_csir_c1,die_area_um2,43081.9
-cahir_csir_c1,excepted_endpoints,763
+cahir_csir_c1,excepted_endpoints,24449
 cahir_csir_c1,exceptions,20
 cahir_csir_c1,hold_slack_ns,0.006544
 cahir_csir_c1,max_delays_ns,12.3317
@@ -58,7 +58,7 @@ cahir_csir_c1,period_ns,0.7692
 cahir_csir_c1,power_mw,293.363
 cahir_csir_c1,setup_slack_ns,0.031766
 cahir_csir_c1,synth_cells,101821
-cahir_csir_c1,timed_endpoints,52644
+cahir_csir_c1,timed_endpoints,64487
 cahir_csir_c1,wire_length_um,896000
 cahir_csir_c2,bench_report_cycles,32107
 cahir_csir_c2,bench_tone_cycles,230
@@ -97,7 +97,7 @@ cahir_csir_grade,cell_area_um2,14847
 cahir_csir_grade,core_area_um2,41282.9
 cahir_csir_grade,die_area_um2,43081.9
 cahir_csir_grade,eco_changed_pct,0.273734
-cahir_csir_grade,excepted_endpoints,763
+cahir_csir_grade,excepted_endpoints,24449
 cahir_csir_grade,exceptions,20
 cahir_csir_grade,hold_slack_ns,0.008017
 cahir_csir_grade,max_delays_ns,12.3317
@@ -105,5 +105,5 @@ cahir_csir_grade,period_ns,0.7692
 cahir_csir_grade,power_mw,292.415
 cahir_csir_grade,setup_slack_ns,0.01758
 cahir_csir_grade,synth_cells,112518
-cahir_csir_grade,timed_endpoints,52644
+cahir_csir_grade,timed_endpoints,64487
 cahir_csir_grade,wire_length_um,893193
