@@ -691,10 +691,9 @@ whole sign-off with ``signoff/cahir_csir_c1.toml`` in the run recorded as
 ``c1-1``. The run ``signoff-5`` of release 1.4 signed all six off again
 from a clean checkout with the same figures. The C2 stepping passes the
 whole sign-off with ``signoff/cahir_csir_c2.toml`` in the run recorded as
-``signoff-7``, which signed the speed grade and the B0, C0 and C1
-steppings off again from a clean checkout with the shift constraints that
-time ``scan_en`` and ``test_mode`` and the corrected crossing entries, as
-``signoff-6`` did the base and the ECO revision; every figure but the
+``signoff-7``, which signed all seven revisions off again from a clean
+checkout with the shift constraints that time ``scan_en`` and
+``test_mode`` and the corrected crossing entries; every figure but the
 counts of timed and excepted endpoints stayed the same. The three released
 revisions keep the discard event erratum of the interface document, which
 the B0 and C0 steppings fix, logic revisions 1 and 2 (the three released

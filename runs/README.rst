@@ -260,14 +260,14 @@ one.
      - 15,027
    * - ``signoff-7``
      - ``1c263d8``
-     - ``make signoff`` with ``--record`` from a clean checkout, all seven revisions built, SIGNOFF PASS for the first five (speed grade, B0, C0, C1, C2), base and ECO not ended when recorded
-     - +17.58, +17.58, +31.8, +31.8 and +31.8
+     - ``make signoff`` with ``--record`` from a clean checkout, all seven revisions, SIGNOFF PASS seven times
+     - +17.58, +17.58, +31.8, +31.8, +31.8, +34.5 and +16.9
      - 0
-     - +8.02, +8.02, +6.5, +6.5 and +6.5 (FF)
-     - as ``eco-3``, ``eco-4``, ``c0-1`` flow run 4, ``c1-1`` and ``c2-1``
+     - +8.02, +8.02, +6.5, +6.5, +6.5, +5.6 and +9.45 (FF)
+     - as ``eco-3``, ``eco-4``, ``c0-1`` flow run 4, ``c1-1``, ``c2-1``, ``route-6`` and ``eco-1``
      - 0
-     - 112,600, 112,601, 112,636, 112,636 and 112,636
-     - 14,847, 14,847, 15,027, 15,027 and 15,027
+     - 112,600, 112,601, 112,636, 112,636, 112,636, 112,518 and 112,567
+     - 14,847, 14,847, 15,027, 15,027, 15,027, 14,837 and 14,841
 
 Slacks of the ``eco-1`` row are at the ECO period of 833.3 ps, those of
 ``signoff-1`` at each revision's own period, base first, and those of
@@ -281,7 +281,7 @@ named, and ``signoff-5`` at each revision's own period, the steppings at
 769.2 ps, ``signoff-6`` at the base's and the ECO revision's own periods,
 and ``c2-1`` at 769.2 ps, the flow's after the patch round and sign-off's
 where named, and ``signoff-7`` at each revision's own period in its order
-of runs, speed grade, B0, C0, C1 and C2. The ``eco-2`` slacks
+of runs, speed grade, B0, C0, C1, C2, base and ECO. The ``eco-2`` slacks
 are the flow's, those of ``eco-3`` sign-off's.
 Slacks of the ``full-pass``, ``eco-1``, ``signoff-1``, ``signoff-2``, ``eco-4``, ``signoff-3``, ``signoff-4``, ``signoff-5``, ``signoff-6`` and ``signoff-7`` rows
 are sign-off's, the others the flow's own after extraction. The standard-cell area of a flow row counts the taps and
@@ -299,5 +299,4 @@ the copy of its final DEF that an interrupted whole sign-off run had kept
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 revision, written by ``signoff run --record``, and the sign-off ``record``
-check compares later runs with it. The base's and the ECO revision's rows
-come from ``signoff-6``, the others from ``signoff-7``.
+check compares later runs with it. Every row comes from ``signoff-7``.

@@ -1,12 +1,12 @@
-signoff-7: every revision with the timed test controls
-======================================================
+signoff-7: all seven revisions with the timed test controls
+============================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a fresh clone of commit
 ``1c263d8`` beside the project's lock, with ``build/`` linked to an empty
-folder under ``/var/cache`` and 8 threads for the flow, from 17:09 UTC. It
-is to sign off all seven revisions again with the shift
+folder under ``/var/cache`` and 8 threads for the flow, from 17:09 to
+00:07 UTC. It signed off all seven revisions again with the shift
 constraints that time ``scan_en`` and ``test_mode`` and with the crossing
-entries that name their destinations, and to record the figures that these
+entries that name their destinations, and recorded the figures that these
 move. The list of sign-off runs was given on make's command line in the
 order speed grade, B0, C0, C1, C2, base, ECO, so that the five revisions
 that ``signoff-6`` had not reached ran first; each run is the configuration,
@@ -37,19 +37,21 @@ fix with 148 errors each).
     SIGNOFF PASS cahir_csir_c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cahir_csir_c1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cahir_csir_c2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cahir_csir: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cahir_csir_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The base's run started at 22:16 and the ECO revision's follows it; they
-had not ended when this record was written.
+make ended with ``make signoff: every revision and the own checks pass``.
 
-These five runs passed every check with the new constraints, crossings among them
+Every run passed every check with the new constraints, crossings among them
 with the static entries of the shift mode and the reset entry that names
 ``u_ingest.u_core_reset_sync.stage1``, and the C2 stepping's ``drc`` and
 ``lvs`` on the GDS that this build wrote. With ``--record`` each run wrote
 its figures to ``runs/signoff.csv``. Against the rows there before, only
 the counts of timed and excepted endpoints moved, from 52,644 to 64,487 and
 from 763 to 24,449 in the speed grade and the B0, C0 and C1 steppings, from
-the shift mode now timing capture and the test controls; the C2 stepping's
-rows, from ``c2-1``, held those counts already. Setup, hold, power, IR drop, areas, wire length, the ECO
+the shift mode now timing capture and the test controls; the base's, the
+ECO revision's and the C2 stepping's rows, from ``signoff-6`` and
+``c2-1``, held those counts already. Setup, hold, power, IR drop, areas, wire length, the ECO
 change figure and the bench figures equal the rows before, and the C2
 stepping's equal those of ``c2-1``.
 
@@ -92,6 +94,18 @@ stepping's equal those of ``c2-1``.
      - 293.36 mW
      - 64,487 and 24,449
      - 59 minutes (21:18 to 22:16)
+   * - base
+     - +34.54 ps
+     - +5.62 ps
+     - 275.45 mW
+     - 64,487 and 24,449
+     - 53 minutes (22:16 to 23:10)
+   * - ECO revision
+     - +16.94 ps
+     - +9.45 ps
+     - 281.06 mW
+     - 64,487 and 24,449
+     - 57 minutes (23:10 to 00:07)
 
 Time and memory
 ---------------
@@ -103,10 +117,6 @@ it, and at 28.5 GB with a sign-off run alone.
 
 Not done
 --------
-
-The base's and the ECO revision's runs had not ended when this record was
-written, so this is not yet one ``make signoff`` of all seven. Their last
-whole sign-off with the same constraints and entries is ``signoff-6``.
 
 ``make release``, the same with the release bars, did not run: with the
 seven one after another it takes as long as this run.

@@ -42,23 +42,21 @@ spares C1 and C2 use marked.
 
 ## Status
 
-The speed grade and the B0, C0, C1 and C2 steppings are signed off with
-the locked limits at 769.2 ps, with the shift constraints that time the test
-controls and with crossing entries that name their destinations; the base
-and the ECO revision passed their whole sign-off with the same in
-`signoff-6`. The run `signoff-7` is `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit `1c263d8`, beside the lock and with `build/`
-linked to an empty folder. It rebuilt the seven revisions from the RTL to
-GDS, to DEFs byte-identical to release 1.4's and to the C2 stepping's
-working layout, built and read back the views of all seven, ran the
-project's own checks with their fault runs and the B0, C1 and C2 steppings'
-testbench runs, which all passed, and runs the whole sign-off of each one
-after another with 8 jobs, in the order speed grade, B0, C0, C1, C2, base
-and ECO. The first five ended `SIGNOFF PASS` with 29 checks each, and their
-figures equal the table's. The base's and the ECO revision's runs had not
-ended when this was written, so one `make signoff` of all seven is still
-open (`runs/signoff-7.rst`). A whole sign-off takes about 50 minutes a
-revision.
+All seven revisions are signed off with the locked limits, each at its
+clock, with the shift constraints that time the test controls and with
+crossing entries that name their destinations. The run `signoff-7` was
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+`1c263d8`, beside the lock and with `build/` linked to an empty folder: it
+rebuilt the seven revisions from the RTL to GDS, to DEFs byte-identical to
+release 1.4's and to the C2 stepping's working layout, ran the whole
+sign-off of each one after another with 8 jobs, and beside them built and
+read back the views of all seven and ran the project's own checks with
+their fault runs and the B0, C1 and C2 steppings' testbench runs. All seven
+sign-off runs ended `SIGNOFF PASS` (28 checks for the base, 29 for each of
+the others), every own check passed and failed on its planted fault as it
+must, and the figures in the table below are those of that run
+(`runs/signoff-7.rst`, `runs/signoff.csv`). The run took 6 hours 58 minutes, about
+50 minutes a revision. Commits after it change records and documents only.
 
 The C2 stepping is signed off at 769.2 ps. Logic revision 4 keeps the PHY
 side's run state through a core reset alone, so that a run that must be
@@ -191,30 +189,30 @@ commit `44fd29d` (`signoff-1`), with the base and ECO revisions.
 
 | target | required | base, 1.15 GHz | ECO, 1.2 GHz | speed grade, 1.3 GHz | B0 stepping, 1.3 GHz | C0 stepping, 1.3 GHz | C1 stepping, 1.3 GHz | C2 stepping, 1.3 GHz | run |
 |---|---|---|---|---|---|---|---|---|---|
-| `core_clk` setup at SS with 5% OCV and 20 ps uncertainty | 869.5 ps base, 833.3 ps ECO, 769.2 ps grade and steppings | +34.5 ps | +16.9 ps | +17.6 ps | +17.6 ps | +31.8 ps | +31.8 ps | +31.8 ps | `signoff-1`, `eco-3`, `eco-4` (slack), `c0-1`, `c1-1`, `signoff-6`, `signoff-7`, `c2-1` |
-| hold at SS and FF, both modes | 8 ps uncertainty | +17.2 ps (SS), +5.6 ps (FF) | +24.6 ps (SS), +9.45 ps (FF) | +23.7 ps (SS), +8.0 ps (FF) | +23.7 ps (SS), +8.0 ps (FF) | +18.8 ps (SS), +6.5 ps (FF) | +18.8 ps (SS), +6.5 ps (FF) | +18.8 ps (SS), +6.5 ps (FF) | `signoff-1`, `eco-3`, `eco-4` (slack), `c0-1`, `c1-1`, `signoff-6`, `signoff-7`, `c2-1` |
-| PHY CSI input, west | 700 ps input delay | met | met | met | met | met | met | met | `signoff-1`, `eco-3`, `eco-4` (sdc, slack), `c0-1`, `c1-1`, `signoff-6`, `signoff-7`, `c2-1` |
-| AXI4-Stream, east | 45% of the core period in and out | 391.3 ps, met | 375.0 ps, met | 346.1 ps, met | 346.1 ps, met | 346.1 ps, met | 346.1 ps, met | 346.1 ps, met | `signoff-1`, `eco-3`, `eco-4` (sdc, slack), `c0-1`, `c1-1`, `signoff-6`, `signoff-7`, `c2-1` |
-| AXI4-Lite and `irq`, north | 55% of the `lite_clk` period | 956.5 ps, met | 916.6 ps, met | 846.1 ps, met | 846.1 ps, met | 846.1 ps, met | 846.1 ps, met | 846.1 ps, met | `signoff-1`, `eco-3`, `eco-4` (sdc, slack), `c0-1`, `c1-1`, `signoff-6`, `signoff-7`, `c2-1` |
+| `core_clk` setup at SS with 5% OCV and 20 ps uncertainty | 869.5 ps base, 833.3 ps ECO, 769.2 ps grade and steppings | +34.5 ps | +16.9 ps | +17.6 ps | +17.6 ps | +31.8 ps | +31.8 ps | +31.8 ps | `signoff-1`, `eco-3`, `eco-4` (slack), `c0-1`, `c1-1`, `signoff-7`, `c2-1` |
+| hold at SS and FF, both modes | 8 ps uncertainty | +17.2 ps (SS), +5.6 ps (FF) | +24.6 ps (SS), +9.45 ps (FF) | +23.7 ps (SS), +8.0 ps (FF) | +23.7 ps (SS), +8.0 ps (FF) | +18.8 ps (SS), +6.5 ps (FF) | +18.8 ps (SS), +6.5 ps (FF) | +18.8 ps (SS), +6.5 ps (FF) | `signoff-1`, `eco-3`, `eco-4` (slack), `c0-1`, `c1-1`, `signoff-7`, `c2-1` |
+| PHY CSI input, west | 700 ps input delay | met | met | met | met | met | met | met | `signoff-1`, `eco-3`, `eco-4` (sdc, slack), `c0-1`, `c1-1`, `signoff-7`, `c2-1` |
+| AXI4-Stream, east | 45% of the core period in and out | 391.3 ps, met | 375.0 ps, met | 346.1 ps, met | 346.1 ps, met | 346.1 ps, met | 346.1 ps, met | 346.1 ps, met | `signoff-1`, `eco-3`, `eco-4` (sdc, slack), `c0-1`, `c1-1`, `signoff-7`, `c2-1` |
+| AXI4-Lite and `irq`, north | 55% of the `lite_clk` period | 956.5 ps, met | 916.6 ps, met | 846.1 ps, met | 846.1 ps, met | 846.1 ps, met | 846.1 ps, met | 846.1 ps, met | `signoff-1`, `eco-3`, `eco-4` (sdc, slack), `c0-1`, `c1-1`, `signoff-7`, `c2-1` |
 | outline | 1.4:1, long side east-west, die area at most 43,100 um2 | 240.408 x 171.720 um core, 43,082 um2 die | the same | the same | the same | the base's | the base's | the base's | `signoff-1`, `eco-3`, `eco-4` (goals), `make check-floorplan`, `c0-1`, `c1-1`, `c2-1` |
 | starting utilization | 66% | 65.83% | the base's | the base's | the base's | 66.77% of the logic, 66.96% with the spares | C0's | C0's | `make check-area`, `c0-1`, `c1-1`, `c2-1` |
 | Vt mix | SLVT at most 32% | 6.6% of 112,518 cells | 6.9% of 112,567 cells | 9.0% of 112,600 cells | 9.0% of 112,601 cells | 11.8% of 112,636 cells | 11.8% of 112,636 cells, as C0 | 11.8% of 112,636 cells, as C0 | `make check-area`, `make check-eco-area`, `make check-grade-area`, `make check-b0-area`, `c0-1`, `c1-1`, `c2-1` |
 | ECO change budget | at most 4% of instances added or moved over all rounds | | 51 of 112,518 (0.05%), 484 resized in place | 308 of 112,518 (0.27%) over rounds 1 to 3, 5,592 resized in place | 309 of 112,518 (0.27%) over rounds 1 to 3 and the patch, 5,594 resized in place; against the grade 1 added, 2 resized in place | laid out afresh, no ECO | metal only: against C0 0 added, removed, moved or resized, 2 spares wired in, 8 nets rerouted | metal only: against C1 0 added, removed, moved or resized, 12 spares wired in and 1 tied again, 38 nets rerouted | `make check-eco-count`, `make check-grade-count`, `make check-b0-count`, `make check-b0-count-grade`, `signoff-1`, `eco-3`, `eco-4` (frozen), `c0-1`, `make check-c1-change`, `c1-1` (frozen), `make check-c2-change`, `c2-1` (frozen) |
 | ECO equivalence | each round proved against the frozen netlist | | eqcheck and sign-off's `equiv` pass | eqcheck on rounds 2 and 3 and on the final netlist, sign-off's `equiv` pass | eqcheck against the fixed RTL's synthesis, and against the grade's netlist with the 4 changed registers' next state left out; sign-off's `equiv` against the fixed synthesis pass | eqcheck of the final netlist against the fixed RTL; sign-off's `equiv` against its own synthesis pass | eqcheck against revision 3's synthesis, and against the C0 netlist with the 3 changed registers' next state left out; sign-off's `equiv` against revision 3's synthesis pass | eqcheck against revision 4's synthesis, and against the C1 netlist with the 4 changed registers' next state left out; sign-off's `equiv` against revision 4's synthesis pass | `make check-eco-equivalence`, `make check-grade-rounds`, `make check-grade-equivalence`, `make check-b0-synth-equivalence`, `make check-b0-equivalence`, `signoff-1`, `eco-3`, `eco-4` (equiv), `c0-1`, `make check-c1-synth-equivalence`, `make check-c1-equivalence`, `c1-1` (equiv), `make check-c2-synth-equivalence`, `make check-c2-equivalence`, `c2-1` (equiv) |
 | clock tree | clock-pin slew at most 60 ps at TT | 43.2 ps at TT; largest in the tree 151.2 ps (SS) and 133.4 ps (FF) at a regfile `rclk` on `core_clk`, 128.1 ps (SS) at a regfile `wclk` on `phy_clk` | 43.3 ps at TT, the base's tree; 151.1 ps (SS), 133.4 ps (FF), 128.1 ps (SS) | 45.0 ps at TT, the base's tree; 151.4 ps (SS), 133.6 ps (FF), 128.4 ps (SS) | 45.0 ps at TT, the grade's tree; 151.4 ps (SS), 133.6 ps (FF), 128.4 ps (SS) | 49.1 ps at TT, its own tree; largest in the tree 77.7 ps (SS) and 61.5 ps (FF) at a `phy_clk` tree buffer; macro clock pins at most 55.6 ps (`rclk`), 59.8 ps (`wclk`) and 48.9 ps (RAM) at SS, all within its 88 ps bar | C0's tree, unchanged; the same figures at every pin | C0's tree, unchanged | `signoff-2`, `eco-4` (clocks at TT, frozen); `make check-clocks`, `check-eco-clocks`, `check-grade-clocks`, `check-b0-clocks` at `a601a07` (SS and FF), `c0-1`, `make check-c1-clocks`, `c1-1`, `make check-c2-clocks`, `c2-1` |
-| static IR drop | 2% a rail | 1.18% (VDD), 1.17% (VSS) at 275.4 mW | 1.20%, 1.19% at 281.1 mW | 1.24%, 1.23% at 292.4 mW | 1.24%, 1.23% at 292.4 mW | 1.24%, 1.23% at 293.4 mW | 1.24%, 1.23% at 293.4 mW | 1.24%, 1.23% at 293.4 mW | `signoff-1`, `eco-3`, `eco-4` (ir), `c0-1`, `c1-1`, `signoff-6`, `signoff-7`, `c2-1` |
+| static IR drop | 2% a rail | 1.18% (VDD), 1.17% (VSS) at 275.4 mW | 1.20%, 1.19% at 281.1 mW | 1.24%, 1.23% at 292.4 mW | 1.24%, 1.23% at 292.4 mW | 1.24%, 1.23% at 293.4 mW | 1.24%, 1.23% at 293.4 mW | 1.24%, 1.23% at 293.4 mW | `signoff-1`, `eco-3`, `eco-4` (ir), `c0-1`, `c1-1`, `signoff-7`, `c2-1` |
 | routing layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, 0 router violations | the same | the same | the same | the same | the same; the patch rerouted 8 nets on M1 to M7, M8 and M9 unchanged | the same; the patch rerouted 38 nets on M1 to M7, no other wire moved, M8 and M9 unchanged | `signoff-1`, `eco-3`, `eco-4` (routing), `c0-1`, `make check-c1-change`, `c1-1`, `make check-c2-change`, `c2-1` |
 | placed cells | about 80,000 first estimate; corrected to about 112,500 (specification, Sizing) | 112,518 | 112,567 | 112,600 | 112,601 | 112,636 (360 of them spares) | 112,636 (360 of them spares, 2 wired in) | 112,636 (360 of them spares, 13 wired in) | `signoff-1`, `eco-3`, `eco-4` (placement), `c0-1`, `c1-1`, `c2-1` |
 | spare cells | each kind within 45 um of every register (specification, C0 stepping) | none | none | none | none | 24 groups of 15, 360 cells, 39.5 um2; 39.1 um at most, 16.5 um on average | 358 free; 39.1 um at most to each kind, 36.4 um in `lite_regs` for the OR | 347 free; 44.6 um at most (AND2 and OR2, 39.5 um for the other kinds), 36.3 um in `lite_regs` for the AND | `c0-1`, `make check-c0-spares`, `make check-c1-spares`, `c1-1`, `make check-c2-spares`, `c2-1` |
-| report time, 996 grouped tones at (9,7), from the eop beat to the first report word | at most 32,500 cycles | 32,107 | 32,107 | 32,107 | 32,107 | 32,107 | 32,107 | 32,107 | `signoff-1`, `eco-3`, `eco-4` (bench), `c0-1`, `c1-1`, `signoff-6`, `signoff-7`, `c2-1` |
-| lane occupancy a tone | at most 256 cycles | 230 | 230 | 230 | 230 | 230 | 230 | 230 | `signoff-1`, `eco-3`, `eco-4` (bench), `c0-1`, `c1-1`, `signoff-6`, `signoff-7`, `c2-1` |
+| report time, 996 grouped tones at (9,7), from the eop beat to the first report word | at most 32,500 cycles | 32,107 | 32,107 | 32,107 | 32,107 | 32,107 | 32,107 | 32,107 | `signoff-1`, `eco-3`, `eco-4` (bench), `c0-1`, `c1-1`, `signoff-7`, `c2-1` |
+| lane occupancy a tone | at most 256 cycles | 230 | 230 | 230 | 230 | 230 | 230 | 230 | `signoff-1`, `eco-3`, `eco-4` (bench), `c0-1`, `c1-1`, `signoff-7`, `c2-1` |
 | coverage | 90% of lines and branches | 99.85% lines, 99.55% branches | the same RTL | the same RTL | 99.85% lines, 99.55% branches of the fixed RTL | 99.85% lines, 99.55% branches of the fixed RTL | 99.85% lines, 99.55% branches of logic revision 3 | 99.85% lines, 99.55% branches of logic revision 4 | `signoff-1`, `eco-4` (coverage), `c0-1`, `c1-1`, `c2-1` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | the same RTL | the same RTL | 29 of 30, 19 of 20 on the fixed RTL; the mutant that undoes the fix is killed | 29 of 30, 19 of 20 on the fixed RTL | 29 of 30, 19 of 20 on logic revision 3; the mutant that undoes the fix is killed | 29 of 30, 19 of 20 on logic revision 4; the mutant that undoes the fix is killed | `signoff-1`, `eco-4` (mutants), `make b0-bench-undo`, `c0-1`, `make c1-bench-undo`, `c1-1`, `make c2-bench-undo`, `c2-1` |
 | discard event after a PHY reset | not set by the count's return to 0 (interface document, Registers) | open: set when the PHY reset is asserted near the core release (erratum) | open, the same logic | open, the same logic | closed: the directed test passes, and fails on the released RTL | closed, the logic of the B0 stepping | closed, the logic of the B0 stepping | closed, the logic of the B0 stepping | `eco-4`, `make b0-bench`, `make b0-bench-released`, `c0-1`, `c1-1`, `c2-1` |
 | sounding event and PEAK | PEAK valid once EVENTS[1] is set (interface document, Registers) | open: PEAK can read the previous P after the event (erratum) | open, the same logic | open, the same logic | open, logic revision 2 | open, logic revision 2 | closed: the directed test passes, and fails on logic revision 2 in 12 of 128 soundings | closed, the logic of the C1 stepping | `c1-1`, `make c1-bench`, `make c1-bench-released`, `make c1-bench-undo`, `c2-1` |
 | ID register | the revisions can be told apart | 0xC5C1_0001, logic revision 1 | the same | the same | 0xC5C1_0002, logic revision 2 | 0xC5C1_0002, logic revision 2 | 0xC5C1_0003, logic revision 3 | 0xC5C1_0004, logic revision 4 | `eco-4` (bench), `c0-1`, `c1-1`, `c2-1` |
 | ignored run through a core reset | a run that must be ignored stays ignored through a core reset alone (specification, Sounding acceptance) | open: a later sop in the run starts a sounding (erratum) | open, the same logic | open, the same logic | open, logic revision 2 | open, logic revision 2 | open, logic revision 3 | closed: the directed test passes, and fails on logic revision 3 in every case and phase | `c2-1`, `make c2-bench`, `make c2-bench-released`, `make c2-bench-undo` |
-| test controls in shift | `scan_en` and `test_mode` timed at SS and FF with 3 ns input budgets | signed off; `scan_en` hold +45.2 ps (FF), settled 1,057 ps after the pin (SS) | signed off; +45.4 ps, 1,058 ps | signed off; +45.5 ps, 1,044 ps | signed off; +45.5 ps, 1,044 ps | signed off; +53.2 ps, 862 ps | signed off; +53.2 ps, 862 ps | signed off; +53.2 ps, 862 ps | `signoff-6`, `signoff-7`, `c2-1`, `make test-controls` |
+| test controls in shift | `scan_en` and `test_mode` timed at SS and FF with 3 ns input budgets | signed off; `scan_en` hold +45.2 ps (FF), settled 1,057 ps after the pin (SS) | signed off; +45.4 ps, 1,058 ps | signed off; +45.5 ps, 1,044 ps | signed off; +45.5 ps, 1,044 ps | signed off; +53.2 ps, 862 ps | signed off; +53.2 ps, 862 ps | signed off; +53.2 ps, 862 ps | `signoff-7`, `c2-1`, `make test-controls` |
 
 Signed off: the three released revisions and the B0, C0, C1 and C2
 steppings, each at its clock, with the locked limits and the die-area goal.
@@ -236,8 +234,7 @@ layers, clock tree, pins and the power layers M8 and M9, and `signoff-5`
 reproduced every one of its figures. The C2 stepping was signed off at
 769.2 ps with the same locked limits in `signoff-7`
 (`signoff/cahir_csir_c2.toml`), whose `[frozen]` table holds C1's base
-layers, clock tree, pins and M8 and M9. `signoff-6` (base and ECO) and
-`signoff-7` (the speed grade and the steppings) signed the other six off
+layers, clock tree, pins and M8 and M9. `signoff-7` signed all seven off
 again with the shift constraints that time the test controls and the
 corrected crossing entries, and every figure but the counts of timed and
 excepted endpoints equalled the earlier runs'. No check failed, so the pending
